@@ -158,3 +158,124 @@ proc macro_clock_pins {clock} {
   }
   return $pins
 }
+
+# Sinks of a built clock net that stand more than far um from its driver get a
+# clkbuf_8 at the middle of each square of size um that they fall in, and a
+# clkbuf_16 halfway to it where that middle is more than long um away. The
+# trunk, the lanes' H and the new buffers themselves are left alone, since a
+# new buffer moved up a level would otherwise be far from its new driver and
+# get one in turn. Returns the number of buffers added.
+proc buffer_far_sinks {far size long} {
+  set block [ord::get_db_block]
+  set added 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {[string match clk_trunk* $name] || [string match clk_tap* $name] || [string match clk_lane* $name]} continue
+    lappend nets $net
+  }
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set squares {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clk_far* [[$iterm getInst] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far * 1000} continue
+      set key "[expr {int($x / ($size * 1000))}],[expr {int($y / ($size * 1000))}]"
+      dict lappend squares $key [list $iterm $x $y]
+    }
+    dict for {key sinks} $squares {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $sinks]}]
+      set y [expr {$sum_y / [llength $sinks]}]
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name clk_far -net_name clk_far \
+        -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+      incr added
+      # Below a plain buffer, the new buffer takes that buffer's input, so
+      # that it stands beside the near sinks' buffer rather than below it:
+      # padding either group then leaves the other alone
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match *clkbuf* [[$driver getMaster] getName]]} {
+        set input [[sta::sta_to_db_inst $buffer] findITerm A]
+        $input disconnect
+        $input connect [[$driver findITerm A] getNet]
+      }
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $long * 1000} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_far -net_name clk_far \
+          -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
+          -location [list [expr {($x + $driver_x) / 2000.0}] [expr {($y + $driver_y) / 2000.0}]]
+        incr added
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clk_far* [[$driver getInst] getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "CLOCK $added buffers for sinks over $far um from their driver"
+  return $added
+}
+
+# Mean arrival of every group and of every lane and SRAM clock pin at the slow
+# corner, the lanes' registers at their pins' arrival plus the lanes' own mean
+# insertion, as {group {pad mean}}
+proc group_means {} {
+  global lane_insertion
+  set means {}
+  dict for {group entry} [group_latencies clk_core slow] {
+    lassign $entry pad count mean
+    dict set means $group [list $pad $mean]
+  }
+  foreach pin [macro_clock_pins clk_core] {
+    set time [pin_arrival $pin clk_core slow]
+    if {[string match u_lane* $pin]} {
+      set time [expr {$time + [dict get $lane_insertion slow]}]
+    }
+    dict set means "pin:$pin" [list $pin $time]
+  }
+  return $means
+}
+
+# The latest lane's registers, the time that every other group is padded to
+proc lane_target {means} {
+  set target 0.0
+  dict for {group entry} $means {
+    if {[string match pin:u_lane* $group]} {
+      set target [expr {max($target, [lindex $entry 1])}]
+    }
+  }
+  return $target
+}
+
+# Pads every pin of needs, a dict of pad pin and the delay it needs. A pad can
+# stand below another, as a far sinks' buffer below its leaf's buffer, so the
+# pads are taken from the earliest down, and each need is cut by whatever the
+# pads above it have added since it was measured. Returns the cells added.
+proc pad_groups {needs clock corner} {
+  set order {}
+  dict for {pad need} $needs {
+    lappend order [list $pad $need [pin_arrival $pad $clock $corner]]
+  }
+  set count 0
+  foreach entry [lsort -real -index 2 $order] {
+    lassign $entry pad need before
+    set need [expr {$need - ([pin_arrival $pad $clock $corner] - $before)}]
+    if {$need > 0.03} {
+      incr count [pad_pin $pad $need $clock $corner]
+    }
+  }
+  return $count
+}

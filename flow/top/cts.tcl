@@ -60,8 +60,11 @@ detailed_placement -max_displacement {1500 1000}
 # clkbuf_16 stages from the southwest pin north along the west edge and east
 # along the middle of the spine to the tap between the lanes' clock pins.
 # A clkbuf_16 stage takes about 0.24 ns at the slow corner almost whatever
-# its wire, so stages about 270 um apart gave 1.10 ns/mm. They stand about
-# 500 um apart, where the wire's own delay is still small.
+# its wire, so stages about 270 um apart gave 1.10 ns/mm, and stages about
+# 500 um apart 0.787 ns/mm once routed, with each stage's net at 0.06 to
+# 0.11 pF. The stages now stand 750 to 1,000 um apart: a wire of 1 mm on met4
+# adds about 0.2 pF and 0.01 ns of its own, and two stages fewer take about
+# 0.6 ns off every register's insertion.
 proc lane_pin {name} {
   return [sta::sta_to_db_pin [get_pins $name/clk_core]]
 }
@@ -76,10 +79,7 @@ set tap_x [expr {($west_x + $east_x) / 2}]
 set tap_y [expr {($north_y + $south_y) / 2}]
 set edge_x 20.0
 
-set trunk_points [list [list $edge_x 30] [list $edge_x [expr {(30 + $tap_y) / 2}]] [list $edge_x $tap_y]]
-foreach step {1 2} {
-  lappend trunk_points [list [expr {$edge_x + $step * ($tap_x - $edge_x) / 3}] $tap_y]
-}
+set trunk_points [list [list $edge_x 30] [list $edge_x $tap_y] [list [expr {($edge_x + $tap_x) / 2}] $tap_y]]
 
 set core_net  [$block findNet clk_core]
 set lane_pins {}
@@ -126,7 +126,10 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_lane_sout
 # SRAM pins get a second root and a sparse tree, so that each of them can
 # take its own delay: on the register tree's leaves a gate came 0.8 to 1.8 ns
 # after the ungated registers. Each root is a pair of inverters, because the
-# builder leaves alone a net that a buffer drives (CTS-0105).
+# builder leaves alone a net that a buffer drives (CTS-0105). The roots take
+# the tap's input, one trunk stage (0.38 ns) ahead of the lanes' H, since the
+# sparse tree's five levels to the SRAMs in the die's corners came after the
+# lanes from the tap's output.
 proc add_cell {master name input output x y} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -139,7 +142,7 @@ proc add_cell {master name input output x y} {
 proc add_root {name pins x y} {
   global tap
   set block    [ord::get_db_block]
-  set tap_net  [[sta::sta_to_db_pin [get_pins -of_objects $tap -filter "direction == output"]] getNet]
+  set tap_net  [[sta::sta_to_db_pin [get_pins -of_objects $tap -filter "direction == input"]] getNet]
   set inverted [odb::dbNet_create $block ${name}_inverted]
   set net      [odb::dbNet_create $block $name]
   $inverted setSigType CLOCK
@@ -164,6 +167,33 @@ foreach pin $top_pins {
   }
 }
 set top_net   [add_root clk_top $register_pins $tap_x $tap_y]
+
+# hclk enters on the south edge, but the builder put its root buffer at the
+# middle of its registers, 1.2 mm east and 740 um north, and the port's
+# driving cell took 2.8 ns at the slow corner to drive that wire (0.49 pF,
+# 3.7 ns slew). Its tree now starts at the pin, again as a pair of inverters.
+set hclk_box  [[$block findBTerm hclk] getBBox]
+set hclk_x    [expr {([$hclk_box xMin] + [$hclk_box xMax]) / 2000.0}]
+set hclk_y    [expr {[$hclk_box yMax] / 1000.0 + 15}]
+set hclk_net  [[$block findBTerm hclk] getNet]
+set hclk_pins {}
+foreach iterm [$hclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend hclk_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set hclk_inverted [odb::dbNet_create $block hclk_root_inverted]
+set hclk_root     [odb::dbNet_create $block hclk_root]
+$hclk_inverted setSigType CLOCK
+$hclk_root setSigType CLOCK
+foreach pin $hclk_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  $iterm disconnect
+  $iterm connect $hclk_root
+}
+add_cell sky130_fd_sc_hd__clkinv_8 hclk_root_first $hclk_net $hclk_inverted $hclk_x $hclk_y
+add_cell sky130_fd_sc_hd__clkinv_16 hclk_root_root $hclk_inverted $hclk_root $hclk_x $hclk_y
+puts "CLOCK hclk root at its pin ($hclk_x, $hclk_y) for [llength $hclk_pins] pins"
 set early_net [add_root clk_early $early_pins $tap_x $tap_y]
 set top_root  [get_cells clk_top_root]
 puts "CLOCK [llength $register_pins] ungated registers, [llength $early_pins] gates and SRAM pins"
@@ -172,7 +202,7 @@ puts "CLOCK [llength $register_pins] ungated registers, [llength $early_pins] ga
 # net. Left off the list, a gated net would get no tree, and the trunk would
 # be buffered again. The builder's own balancing is switched off, as in the
 # lane, and the groups are balanced below in finer steps.
-set tree_nets [list [$top_net getName] [$early_net getName] hclk]
+set tree_nets [list [$top_net getName] [$early_net getName] hclk_root]
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -183,6 +213,13 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 # braces that Tcl puts around escaped names
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
   -clk_nets [join $tree_nets " "] -no_insertion_delay
+
+# The builder hangs a gated branch's few registers on nets up to 2.5 mm long
+# when they spread over the die: registers of u_config's port gate in the
+# southeast corner hung on a level-two net from the spine and came 0.5 ns
+# after the rest of their group once routed. Sinks far from their driver get
+# a buffer of their own, and one more halfway where the way is long.
+buffer_far_sinks 700 300 1000
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1500 1000}
@@ -204,23 +241,14 @@ report_insertion clk_core $::env(TOP_BUILD)/reports/cts.built.txt
 # Every group is padded to the latest one, the lanes' registers at their
 # pins' arrival plus the lanes' own mean insertion. The common part goes in
 # front of the top root first, so that each group needs only a small rest.
-proc group_means {} {
-  global lane_insertion
-  set means {}
-  dict for {group entry} [group_latencies clk_core slow] {
-    lassign $entry pad count mean
-    dict set means $group [list $pad $mean]
-  }
-  foreach pin [macro_clock_pins clk_core] {
-    set time [pin_arrival $pin clk_core slow]
-    if {[string match u_lane* $pin]} {
-      set time [expr {$time + [dict get $lane_insertion slow]}]
-    }
-    dict set means "pin:$pin" [list $pin $time]
-  }
-  return $means
-}
-
+# Routing makes the top's branches slower than the placement estimates here
+# by more than the lanes' H (top route 1: register leaves 0.25 ns, gates and
+# SRAM pins 0.45 ns, lane pins 0.1 ns). Balancing each group that much ahead
+# of the lanes was tried (0.15 ns for leaves, 0.3 ns for the sparse tree):
+# on the global routes its groups spread over 0.85 ns, against 0.66 ns
+# without, since the raised gates load the sparse tree's upper nets. The
+# groups are balanced to the lanes here, and the global route stage pads what
+# is still early on the routes.
 set means  [group_means]
 set target 0.0
 set latest 0.0
@@ -239,7 +267,9 @@ puts "CLOCK $common delay cells in front of the register root"
 # The sparse tree takes about 2 ns from its root to the gates, and a gate and
 # its branch another 1.0 to 1.5 ns, so some gated groups come after the
 # target. Such a gate is moved up its tree one buffer at a time, each saving
-# about a buffer's delay, until its registers are within the target.
+# about a buffer's delay, until its registers are within the target. SRAM
+# clock pins are moved the same way: with the shorter trunk, three of them
+# came up to 0.6 ns after the lanes.
 # A raised gate loads the net above, which delays the other gates below it,
 # so the groups are measured again after each round of moves.
 set raised 0
@@ -247,7 +277,8 @@ for {set round 0} {$round < 4} {incr round} {
   set moved 0
   dict for {group entry} [group_means] {
     lassign $entry pad mean
-    if {![string match gate:* $group] || $mean <= $target + 0.03} continue
+    if {!([string match gate:* $group] || ([string match pin:* $group] && ![string match pin:u_lane* $group]))
+        || $mean <= $target + 0.03} continue
     set iterm  [sta::sta_to_db_pin [get_pins $pad]]
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
@@ -263,7 +294,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "CLOCK $raised gate moves up the tree"
 
-set count 0
+set needs {}
 set late  0
 set means [group_means]
 dict for {group entry} $means {
@@ -277,8 +308,9 @@ dict for {group entry} $means {
     puts "CLOCK $group has no pin to pad"
     continue
   }
-  incr count [pad_pin $pad [expr {$target - $mean}] clk_core slow]
+  dict set needs $pad [expr {$target - $mean}]
 }
+set count [pad_groups $needs clk_core slow]
 puts "CLOCK $late groups after the target"
 puts "CLOCK $count delay cells in the groups"
 
@@ -286,6 +318,26 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1500 1000}
 estimate_parasitics -placement
 report_insertion clk_core $::env(TOP_BUILD)/reports/cts.balanced.txt
+
+# hclk's groups are padded to its latest one, since the buffers for its far
+# sinks leave them apart
+set hclk_means [group_latencies hclk slow]
+set hclk_latest 0.0
+dict for {group entry} $hclk_means {
+  set hclk_latest [expr {max($hclk_latest, [lindex $entry 2])}]
+}
+set needs {}
+dict for {group entry} $hclk_means {
+  lassign $entry pad number mean
+  if {$pad ne "" && $hclk_latest - $mean > 0.03} {
+    dict set needs $pad [expr {$hclk_latest - $mean}]
+  }
+}
+set count [pad_groups $needs hclk slow]
+puts [format "CLOCK hclk: %d delay cells to its latest group at %.3f ns" $count $hclk_latest]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {1500 1000}
+estimate_parasitics -placement
 report_insertion hclk $::env(TOP_BUILD)/reports/cts.hclk.txt
 
 # ============================================================================

@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] constrain.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 read_timing_views {slow fast}
 read_db $::env(TOP_BUILD)/cts.odb
+set lane_insertion [read_lane_insertion $::env(TOP_LANE_CLOCK)]
 set ::clock_tree_built 1
 constrain_top
 source $platform/setRC.tcl
@@ -55,6 +57,113 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_top_timing global_route_first
+report_insertion clk_core $reports/global_route_first.clock.txt
+
+# ============================================================================
+# Clock balance on the global routes
+# ============================================================================
+# The tree was balanced on placement estimates. Once routed, the gates and
+# SRAM pins of the sparse tree came 0.4 to 0.5 ns later than estimated, the
+# register leaves 0.25 ns and the lane pins 0.1 ns (top route 1, extracted).
+# The groups are measured again on the global routes here, and every group
+# that comes before the lanes' registers is padded to them. The padding's
+# own delay is measured on placement estimates, since the new cells have no
+# routes yet.
+set means  [group_means]
+set target [lane_target $means]
+set needs  {}
+dict for {group entry} $means {
+  lassign $entry pad mean
+  if {$mean > $target + 0.03} {
+    puts [format "CLOCK %s at %.3f ns is after the lanes' %.3f ns on the global routes" $group $mean $target]
+  } elseif {$pad ne "" && $target - $mean > 0.03} {
+    dict set needs $pad [expr {$target - $mean}]
+  }
+}
+global_route -start_incremental
+estimate_parasitics -placement
+set count [pad_groups $needs clk_core slow]
+puts [format "CLOCK %d delay cells in %d groups to the lanes' %.3f ns on the global routes" $count [dict size $needs] $target]
+
+# ============================================================================
+# Stray cells
+# ============================================================================
+# In top route 1 the AHB decode gate _16178_ stood 730 um from the rest of
+# the bridge, in the patch below the channel, and drove its load at 2.6 ns
+# slew: the worst setup path (-2.16 ns at ss). On the placed top of the next
+# run six logic gates stood over 300 um from the median of the pins that they
+# connect to, among them _16178_ and _16179_ of the same decode. Such a gate
+# goes to that median, and the legalizer below finds it a site nearby.
+set block [ord::get_db_block]
+set strays 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$inst isFixed] || [$inst findITerm CLK] ne "NULL"
+      || [regexp {buf|inv|dly|diode|conb|tap|decap|fill} [$master getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {[llength $xs] < 2} continue
+  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  lassign [$inst getLocation] x y
+  if {abs($x - $median_x) + abs($y - $median_y) > 300000} {
+    $inst setLocation $median_x $median_y
+    puts "ECO [$inst getName] moved from ($x, $y) to the median of its pins ($median_x, $median_y)"
+    incr strays
+  }
+}
+puts "ECO $strays stray gates moved"
+
+# scan_in[5] enters at the channel's south mouth, but in top route 1 its
+# buffers stood in the southwest gap, and the net to the spine ran 0.73 pF at
+# 3.7 ns. Buffers of that chain below the spine go to the two mouths of the
+# channel, the first half to the south one and the rest to the north one.
+set spine_low [[[$block findInst u_lane2] getBBox] yMax]
+set mouth_x   [expr {([[[$block findInst u_lane2] getBBox] xMax] + [[[$block findInst u_lane3] getBBox] xMin]) / 2}]
+set net   [[$block findBTerm {scan_in[5]}] getNet]
+set chain {}
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![[$inst getMaster] isCore] || [lindex [$inst getLocation] 1] > $spine_low || [$inst findITerm X] eq "NULL"} break
+  lappend chain $inst
+  set net [[$inst findITerm X] getNet]
+}
+set half [expr {([llength $chain] + 1) / 2}]
+foreach inst $chain index [lsearch -all $chain *] {
+  if {$index < $half} {
+    $inst setLocation $mouth_x [expr {20000 + 3000 * $index}]
+  } else {
+    $inst setLocation $mouth_x [expr {$spine_low + 10000 + 3000 * ($index - $half)}]
+  }
+}
+puts "ECO scan_in\[5\]: [llength $chain] buffers moved to the channel mouths"
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {1500 1000}
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_top_timing global_route_balanced
+report_insertion clk_core $reports/global_route_balanced.clock.txt
 
 # ============================================================================
 # Routed repair
@@ -73,18 +182,34 @@ detailed_placement -max_displacement {1500 1000}
 # incremental one must allow it too (GRT-0232)
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_top_timing global_route
+report_insertion clk_core $reports/global_route.clock.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route.electrical.rpt
+report_design_area
+
 # ============================================================================
 # Antennas
 # ============================================================================
-# Antennas are repaired on the detailed routes only. Here the repair's own
-# legalizer could not place the buffers of the routed repair (DPL-0036).
+# Top route 1 left 2,007 nets over an antenna ratio: 1,307 long met3 runs
+# into cell gates and 693 into the lanes' inputs, whose views carry
+# ANTENNAGATEAREA 0.06. The lanes' pins stand in the hard blockages along
+# their edges, where no diode can be placed, and a repair with diodes here
+# failed in its own legalizer (DPL-0036). Jumpers to the next layer up need no
+# cell: they took the count from 2,059 to 1,103 nets. The router's state is
+# gone after them (GRT-0045 on a diode pass, EST-0005 on parasitics), so they
+# come last, and diodes are left to the detailed routes.
+check_antennas -report_file $reports/global_route.antenna.before.rpt
+# The jumpers' reroute must allow the overflow that the route left to the
+# detailed router, or its guides are marked congested and the detailed
+# router refuses them (DRT-0352)
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -jumper_only -allow_congestion
 check_antennas -report_file $reports/global_route.antenna.rpt
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_top_timing global_route
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route.electrical.rpt
-report_design_area
 write_db $::env(TOP_BUILD)/global_route.odb
-write_guides $::env(TOP_BUILD)/global_route.guide
+# The guides are kept for inspection only; the detailed router reads them
+# from the database
+if {[catch {write_guides $::env(TOP_BUILD)/global_route.guide} message]} {
+  puts "GUIDES not written: $message"
+}

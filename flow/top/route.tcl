@@ -30,5 +30,27 @@ global_connect
 # Threads from the command line (-threads)
 detailed_route -output_drc $::env(TOP_BUILD)/reports/detail_route.drc.rpt -verbose 1
 
-check_antennas -report_file $::env(TOP_BUILD)/reports/detail_route.antenna.rpt
+# ============================================================================
+# Antennas
+# ============================================================================
+# What the global routes' repair left is repaired once more on the detailed
+# routes, and only the nets that the repair touched are routed again. A
+# failure of the diode legalizer is reported and the routes are kept.
+set reports $::env(TOP_BUILD)/reports
+check_antennas -report_file $reports/detail_route.antenna.before.rpt
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion} repaired]} {
+  puts "ANTENNA repair on the detailed routes failed: $repaired"
+  # Diodes that its legalizer could not place are taken out again
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![$inst isPlaced]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "ANTENNA $removed unplaced diodes removed"
+} elseif {$repaired} {
+  detailed_route -output_drc $reports/detail_route.antenna.drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/detail_route.antenna.rpt
 write_db $::env(TOP_BUILD)/route.odb

@@ -95,17 +95,10 @@ $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb))
 $(eval $(call top_stage,place,$(TOP)/pdn.odb $(TOP_SDC_ALL) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl))
 $(eval $(call top_stage,groute,$(TOP)/place.odb $(TOP_SDC_ALL) $(TOP_FLOW)/picture.py))
 $(eval $(call top_stage,cts,$(TOP)/place.odb $(TOP_SDC_ALL) $(TOP_LANE_LIBS_FAST) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl))
-$(eval $(call top_stage,global_route,$(TOP)/cts.odb $(TOP_SDC_ALL) $(TOP_FLOW)/constrain.tcl))
+$(eval $(call top_stage,global_route,$(TOP)/cts.odb $(TOP_SDC_ALL) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl))
 $(eval $(call top_stage,route,$(TOP)/global_route.odb))
 
-# The routed repair reads each corner's parasitics, extracted apart
-$(TOP)/route.%.spef: $(TOP)/route.odb $(TOP_FLOW)/extract.tcl
-	@echo "top extract route $*"
-	@TOP_BUILD=$(abspath $(TOP)) TOP_STAGE=route TOP_CORNER=$* \
-	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) -log $(TOP)/logs/extract_route_$*.log \
-	  $(TOP_FLOW)/extract.tcl > /dev/null || { tail -20 $(TOP)/logs/extract_route_$*.log; exit 1; }
-
-$(eval $(call top_stage,final,$(TOP)/route.odb $(TOP)/route.slow.spef $(TOP)/route.fast.spef $(TOP_SDC_ALL) $(TOP_FLOW)/constrain.tcl))
+$(eval $(call top_stage,final,$(TOP)/route.odb))
 
 # Parasitics of the final layout, one corner a session
 TOP_CORNERS := slow typical fast
