@@ -51,6 +51,75 @@ foreach gate $gates {
   }
   $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
 }
+
+# A gate whose registers spread over the die cannot be balanced as one group:
+# u_config's port gate clocks the calibration write registers beside all four
+# calibration SRAMs, and on top route 2 its registers in the southeast corner
+# came 0.6 ns after the rest of the group and set both the insertion (6.90 ns)
+# and the skew (1.72 ns). Such a gate is cloned for each quarter of the die
+# that holds its registers, each clone on the same clock, enable and test
+# enable, beside its registers.
+set die     [$block getDieArea]
+set mid_x   [expr {([$die xMin] + [$die xMax]) / 2}]
+set mid_y   [expr {([$die yMin] + [$die yMax]) / 2}]
+set clones  0
+foreach gate $gates {
+  set inst  [sta::sta_to_db_inst $gate]
+  set gated [[$inst findITerm GCLK] getNet]
+  set quarters {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    dict lappend quarters "[expr {$x > $mid_x}][expr {$y > $mid_y}]" [list $iterm $x $y]
+  }
+  if {[llength $xs] == 0} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < 1500000 || [dict size $quarters] < 2} continue
+  # The quarter with most registers stays on the gate
+  set largest ""
+  dict for {key sinks} $quarters {
+    if {$largest eq "" || [llength $sinks] > [llength [dict get $quarters $largest]]} { set largest $key }
+  }
+  set number 0
+  dict for {key sinks} $quarters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $sinks])}]
+    set y [expr {round($sum_y / [llength $sinks])}]
+    if {$key eq $largest} {
+      $inst setLocation $x $y
+      continue
+    }
+    incr number
+    set name  "[$inst getName]_clone$number"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  puts "CLOCK [$inst getName] spans [expr {$span / 1000}] um: [expr {$number + 1}] gates"
+}
+puts "CLOCK $clones gate clones"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1500 1000}
 

@@ -4,17 +4,13 @@
 
 source [file join [file dirname [info script]] views.tcl]
 read_timing_views slow
-read_db $::env(TOP_BUILD)/route.odb
+read_db $::env(TOP_BUILD)/eco.odb
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 set reports $::env(TOP_BUILD)/reports
 
-# An earlier final stage repaired on the routed top's extracted parasitics
-# and rerouted the 717 nets whose pins had changed. Among the routed nets the
-# detailed router came down to about 250 violations in 30 passes and then
-# hardly moved, and setup fell from -2.16 to -16.65 ns. Repairs now go in
-# ahead of the detailed route, and this stage changes no net. Timing is read
-# flat on the final parasitics, by make signoff-timing.
+# The routed repair is the stage before (eco.tcl), and this one changes no
+# net. Timing is read flat on the final parasitics, by make signoff-timing.
 check_antennas -report_file $reports/final.antenna.rpt
 
 # ============================================================================

@@ -66,16 +66,44 @@ report_insertion clk_core $reports/global_route_first.clock.txt
 # SRAM pins of the sparse tree came 0.4 to 0.5 ns later than estimated, the
 # register leaves 0.25 ns and the lane pins 0.1 ns (top route 1, extracted).
 # The groups are measured again on the global routes here, and every group
-# that comes before the lanes' registers is padded to them. The padding's
+# that comes before the target is padded to it. The padding's
 # own delay is measured on placement estimates, since the new cells have no
 # routes yet.
 set means  [group_means]
 set target [lane_target $means]
+# On the global routes of the run before, the lanes were the earliest groups
+# (4.92 to 4.96 ns) and the top's groups came up to 0.63 ns after them, the
+# SRAM pins of the sparse tree last. The lane pins are then padded as well,
+# up to the latest group but by no more than 0.35 ns, so that the lanes'
+# latest registers stay within the insertion limit.
+set latest 0.0
+dict for {group entry} $means {
+  if {![string match pin:u_lane* $group]} {
+    set latest [expr {max($latest, [lindex $entry 1])}]
+  }
+}
+set target [expr {max($target, min($latest, $target + 0.35))}]
+# A delay cell at a lane's clock pin drives the lane's clock input, and even
+# the smallest step there came out over the need, so the lanes are padded
+# together at the input of the H's root buffer.
 set needs  {}
+set lane_latest 0.0
+dict for {group entry} $means {
+  if {[string match pin:u_lane* $group]} {
+    set lane_latest [expr {max($lane_latest, [lindex $entry 1])}]
+    dict set means $group [list "" [lindex $entry 1]]
+  }
+}
+if {$target - $lane_latest > 0.03} {
+  set h_driver [[[sta::sta_to_db_pin [get_pins u_lane0/clk_core]] getNet] getFirstOutput]
+  set h_root   [[[[$h_driver getInst] findITerm A] getNet] getFirstOutput]
+  dict set needs "[[$h_root getInst] getName]/A" [expr {$target - $lane_latest}]
+}
 dict for {group entry} $means {
   lassign $entry pad mean
+  if {[string match pin:u_lane* $group]} continue
   if {$mean > $target + 0.03} {
-    puts [format "CLOCK %s at %.3f ns is after the lanes' %.3f ns on the global routes" $group $mean $target]
+    puts [format "CLOCK %s at %.3f ns is after the target %.3f ns on the global routes" $group $mean $target]
   } elseif {$pad ne "" && $target - $mean > 0.03} {
     dict set needs $pad [expr {$target - $mean}]
   }
@@ -83,7 +111,7 @@ dict for {group entry} $means {
 global_route -start_incremental
 estimate_parasitics -placement
 set count [pad_groups $needs clk_core slow]
-puts [format "CLOCK %d delay cells in %d groups to the lanes' %.3f ns on the global routes" $count [dict size $needs] $target]
+puts [format "CLOCK %d delay cells in %d groups to %.3f ns on the global routes" $count [dict size $needs] $target]
 
 # ============================================================================
 # Stray cells
@@ -181,6 +209,11 @@ detailed_placement -max_displacement {1500 1000}
 # The first route leaves some overflow to the detailed router, so the
 # incremental one must allow it too (GRT-0232)
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+# When the incremental route ends with overflow, the router reports no
+# routes to the antenna checker (ANT-0008), so the legal placement is routed
+# once more in full, with the overflow allowed as before
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion
 
 global_connect
 check_placement -verbose

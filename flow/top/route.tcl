@@ -40,15 +40,17 @@ set reports $::env(TOP_BUILD)/reports
 check_antennas -report_file $reports/detail_route.antenna.before.rpt
 if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion} repaired]} {
   puts "ANTENNA repair on the detailed routes failed: $repaired"
-  # Diodes that its legalizer could not place are taken out again
+  # Its diodes are taken out again: the legalizer leaves them overlapping
+  # other cells (DPL-0033 in the final stage's check), and none is routed.
+  # The flow inserts no other diode.
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![$inst isPlaced]} {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
       odb::dbInst_destroy $inst
       incr removed
     }
   }
-  puts "ANTENNA $removed unplaced diodes removed"
+  puts "ANTENNA $removed diodes removed"
 } elseif {$repaired} {
   detailed_route -output_drc $reports/detail_route.antenna.drc.rpt -verbose 1
 }

@@ -98,7 +98,16 @@ $(eval $(call top_stage,cts,$(TOP)/place.odb $(TOP_SDC_ALL) $(TOP_LANE_LIBS_FAST
 $(eval $(call top_stage,global_route,$(TOP)/cts.odb $(TOP_SDC_ALL) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl))
 $(eval $(call top_stage,route,$(TOP)/global_route.odb))
 
-$(eval $(call top_stage,final,$(TOP)/route.odb))
+# The routed repair reads each corner's parasitics of the route, extracted
+# apart, one corner a session
+$(TOP)/route.%.spef: $(TOP)/route.odb $(TOP_FLOW)/extract.tcl
+	@echo "top extract route $*"
+	@TOP_BUILD=$(abspath $(TOP)) TOP_STAGE=route TOP_CORNER=$* \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) -log $(TOP)/logs/extract_route_$*.log \
+	  $(TOP_FLOW)/extract.tcl > /dev/null || { tail -20 $(TOP)/logs/extract_route_$*.log; exit 1; }
+
+$(eval $(call top_stage,eco,$(TOP)/route.odb $(TOP)/route.slow.spef $(TOP)/route.fast.spef $(TOP_SDC_ALL) $(TOP_FLOW)/constrain.tcl))
+$(eval $(call top_stage,final,$(TOP)/eco.odb))
 
 # Parasitics of the final layout, one corner a session
 TOP_CORNERS := slow typical fast
@@ -137,7 +146,7 @@ top-final-report: $(foreach corner,slow fast,$(TOP)/final.$(corner).spef)
 	@grep -h -E "^(TIMING|CLOCK)" $(foreach mode,$(TOP_MODES),$(foreach corner,slow fast,$(TOP)/logs/report_final.$(mode).$(corner).log)) \
 	  | tee $(TOP)/reports/final_summary.txt
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-cts top-global-route top-route top-final top-gds top-final-report
+.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-cts top-global-route top-route top-eco top-final top-gds top-final-report
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn:       $(TOP)/pdn.odb
@@ -146,6 +155,7 @@ top-groute:    $(TOP)/groute.odb
 top-cts:       $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route:     $(TOP)/route.odb
+top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb $(foreach corner,$(TOP_CORNERS),$(TOP)/final.$(corner).spef)
 top-gds:       $(TOP)/final.gds
 

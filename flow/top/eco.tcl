@@ -1,0 +1,49 @@
+# ============================================================================
+# eco.tcl  Top routed database: names, and the routed timing for the record
+# ============================================================================
+
+source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] constrain.tcl]
+read_timing_views {slow fast}
+read_db $::env(TOP_BUILD)/route.odb
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+set reports $::env(TOP_BUILD)/reports
+
+# The routed top's timing and electrical misses on each corner's extracted
+# parasitics, for the record
+read_spef -corner slow $::env(TOP_BUILD)/route.slow.spef
+read_spef -corner fast $::env(TOP_BUILD)/route.fast.spef
+constrain_top
+report_top_timing eco
+report_check_types -max_slew -max_capacitance -violators > $reports/eco.electrical.rpt
+
+# No repair is made here. Two repairs on the routed top were tried and both
+# made it worse:
+# * top final 1: repair at both corners, the legalizer free to move cells by
+#   up to 1.5 mm, and 717 nets rerouted. The detailed router came down to
+#   about 250 violations in 30 passes and stopped there; setup fell from
+#   -2.16 to -16.65 ns.
+# * top route 4: repair_design and repair_timing on the extracted
+#   parasitics (slew, capacitance and the AHB decode's -0.60 ns), with every
+#   unresized cell held in place and 489 nets rerouted. It met setup on the
+#   estimates (+0.028 ns), but the legalizer put new buffers up to 730 um
+#   from their nets beside the crowded AHB bridge (a clkbuf_1 driving
+#   1.22 pF), the flat setup fell to -20.71 ns, and three nets in that corner
+#   were left with 17 shorts over u_lane2.
+# The misses of the routed top stay open with their figures.
+
+# insert_buffer numbers its cells and nets from one counter, so a net of the
+# far-sink buffers could take the name of another such buffer (net and cell
+# clk_far17468). Verilog holds nets and cells in one namespace, and flat
+# timing then found no parasitics for up to 90 such nets. Those nets are
+# renamed.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "ECO $renamed nets renamed apart from cells"
+write_db $::env(TOP_BUILD)/eco.odb
