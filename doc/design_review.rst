@@ -89,15 +89,18 @@ RTL, and layout figures from the trials recorded in ``runs/``.
    R10        pass
    R11        pass: ``check_power_grid`` connects VPWR and VGND; each calibration SRAM
               has 1,016 via4 cuts on vccd1 and 1,032 on vssd1
-   R12        trunk of six ``clkbuf_16`` stages 500 um apart, 0.787 ns/mm at ss;
-              group means 4.90 to 5.33 ns at ss on placement estimates
-              (``runs/top_clock_tree.rst``); flat figures on the routed top not run
+   R12        trunk of four ``clkbuf_16`` stages 750 to 1,000 um apart, 0.608 ns/mm
+              at ss on placement estimates; flat on top route 4 (extracted, both
+              levels): insertion 6.000 ns and skew 0.900 ns at ss, 2.245 ns and
+              0.384 ns at ff (``runs/top_clock_tree.rst``, sections 7 and 8)
    R13        pass: utilization 45.0% as read at the floorplan; with the broadcast
               split into two copies and the SRAM ends on the routing grid, global
               route overflow fell from 8,824 to 0 (``runs/top_groute.rst``)
-   R14        pin sides as planned and every SRAM pin has access; address slew met
-              after placement (worst 0.038 ns) but 37 pins over 0.04 ns on the
-              placement trial's global route (worst 0.044 ns)
+   R14        pass: pin sides as planned and every SRAM pin has access; on top
+              route 4's extracted layout all 128 address and mask pins are within
+              0.04 ns at ss (worst 0.0397 ns), so no pin goes under
+              ``[[timing.macro_pin]]``; 37 pins had been over on the placement
+              trial's global route (worst 0.044 ns)
    S1         pass
    S5         pass: tables keep their contents through a core reset in the bench
    =========  ============================================================================

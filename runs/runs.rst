@@ -29,6 +29,9 @@ reach the stage that gives the figure.
    top clock tree 2        top    global route      -1.603      -1.96     -0.021    53        -      -            top_clock_tree.rst
    top route 1             top    detailed route    -2.164      -4.46     +0.037    53        0      -            top_clock_tree.rst
    top final 1             top    final             -16.637     -935.6    +0.024    -         300    -            top_clock_tree.rst
+   top route 2             top    final             -0.604      -0.80     +0.014    -         0      -            top_clock_tree.rst
+   top route 3             top    final             -0.533      -1.71     -0.204    -         -      -            top_clock_tree.rst
+   top route 4             top    detailed route    -0.601      -0.92     +0.050    -         -      -            top_clock_tree.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -44,4 +47,6 @@ global route was stopped, and the overflow is from a run of three iterations.
 Top route 1 is timed flat with extracted parasitics of the top and every lane
 copy. The third lane route was stopped after three passes of the detailed
 router, whose count it gives. Lane route 4 missed the slew and clock slew
-limits, which route 5 repaired.
+limits, which route 5 repaired. Top routes 2 to 4 are timed flat like top
+route 1; the DRC figure of top route 2 is sign-off's deck count, and its
+detailed route ended with none.

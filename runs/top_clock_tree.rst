@@ -196,3 +196,94 @@ The reroute of hundreds of nets through a routed top is the cause of most of
 these. The next pass keeps the detailed route of top route 1 and fixes its
 two setup misses, its antennas and the clock spread as small ECO rounds, each
 with only the touched nets rerouted.
+
+7 Second pass: trunk, hclk, far sinks, padding on the routes
+============================================================
+
+Top route 1's flat figures were read path by path (``report_checks`` on its
+extracted parasitics, section 5) before the flow was changed:
+
+* ``hclk``: the port's driving cell drove 0.49 pF at 3.7 ns slew to a root
+  buffer that the builder had put 1.2 mm east of the pin, and the
+  registers' leaves carried up to 0.48 pF; insertion 6.31 ns.
+* ``clk_core``: the latest registers (6.27 ns) were six ``cal_wdata``
+  registers of ``u_config``'s port gate in the southeast corner, hung by the
+  builder on a level-two net 2.5 mm from its buffer.
+* setup: the AHB decode gate ``_16178_`` stood 730 um from the bridge; six
+  logic gates stood over 300 um from the median of their pins.
+* antennas: 1,307 of the 2,007 nets were long met3 runs into cell gates.
+
+The flow changed accordingly (commit ``a5bba0a`` and the commit after it):
+a trunk of four stages 750 to 1,000 um apart (1.347 ns over 2.214 mm,
+0.608 ns/mm at ss on placement estimates, from 0.787 ns/mm); the ``hclk``
+tree from a pair of inverters at its pin; a ``clkbuf_8`` for clock sinks over
+700 um from their driver (50 buffers), beside the near sinks' buffer rather
+than below it; the register and sparse roots on the tap's input, one stage
+ahead of the lanes' H; gates and SRAM pins raised up the sparse tree when
+late; ``hclk``'s groups padded to its latest; on the global routes, the
+groups measured again and padded; stray gates moved to the median of their
+pins; antenna jumpers on the global routes.
+
+.. table:: Runs of the second pass, flat at ss (func) with extracted parasitics
+
+   ================  ========  ========  ==========  =========  =========  ==========
+   Run               Setup     Hold ff   Insertion   Skew       hclk ins.  Antennas
+   ================  ========  ========  ==========  =========  =========  ==========
+   top route 1       -2.164    +0.037    6.585       1.143      6.312      2,007
+   top route 2       -0.604    +0.014    6.904       1.720      4.965      1,352
+   top route 3       -0.533    -0.204    6.905       1.731      7.388      1,309
+   top route 4       -0.674    +0.050    6.000       0.900      6.439      1,315
+   ================  ========  ========  ==========  =========  =========  ==========
+
+Top route 2 met setup at +0.076 ns on its global routes; its flat misses were
+the AHB decode (-0.604 ns: a decode net that repair buffered in a loop of six
+``buf_16`` across the south of the die, since the bridge's logic is pulled
+between AHB pins 1.5 mm apart) and the clock. On its global routes the lanes
+were the earliest groups (4.92 ns) and the top's up to 0.63 ns after them.
+
+Its sign-off run (whole, without ``--record``) passed routing, DRC and LVS
+with no violation for the first time at the top, and 23 checks in all.
+
+Top route 3 padded the lanes as well, at the root of their H (a delay cell at
+a lane's pin drives the lane's clock input and overshot every need), to up to
+0.35 ns after their own arrival (groups 5.14 to 5.59 ns on the global routes).
+Its antenna check then stopped (ANT-0008) after an incremental route that
+ended with overflow, and the full route added to recover broke ``hclk``
+(7.39 ns) and hold (-0.204 ns at ff): rejected.
+
+Top route 4 kept that full route and cloned every clock gate whose registers
+span over 1.5 mm, once for each quarter of the die that holds them
+(``u_config``'s port gate into four, the vertex ring's beat and write gates
+into two each). Its tree met the insertion limit at ss (6.000 ns) and missed
+skew by 0.10 ns; at ff 2.245 ns and 0.384 ns. Once extracted the lanes came
+last (registers 5.33 to 5.71 ns mean, the top's 4.81 to 5.28 ns), so the pad
+at their H root is capped at 0.15 ns from then on.
+
+Two figures of this table needed a fix in the flow before they could be
+trusted: ``insert_buffer`` had given 41 nets the names of other far-sink
+buffers, and flat timing found no parasitics for them (top route 2 read
+1.549 ns of skew before the fix and 1.720 ns after). The ECO stage now
+renames such nets.
+
+8 Routed repair
+===============
+
+Top route 4's sign-off run left slew (521 pins over 0.75 ns at ss, worst
+3.34 ns), capacitance (six pins, among them ``hclk``'s root inverter at
+948 fF) and the AHB decode (-0.674 ns) open. A repair on its extracted
+parasitics (``repair_design``, ``repair_timing``) met setup on the estimates
+(+0.028 ns) with 127 buffers and 116 resized cells. Held in place, the
+resized cells overlapped their neighbours (44 overlaps); set free, they
+were legalized, and 489 nets were rerouted. The router stopped once on a pin
+without access (DRT-1231, a register's RESET_B beside a new buffer), which
+the stage now handles by destroying that net's wires and routing again. The
+result was worse than the layout it came from::
+
+   TIMING top  func  slow  setup wns -20.712 ...
+     1    1.216   22.190   16.375   32.961 ^ wire20138/X (sky130_fd_sc_hd__clkbuf_1)
+
+The legalizer had put new buffers up to 730 um from their nets beside the
+crowded AHB bridge, and three nets there kept 17 shorts over ``u_lane2`` on
+met4. The ECO stage now records the routed timing and changes no net; the
+slew and capacitance margins moved to the repair on the global routes
+(40% and 20%).

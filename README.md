@@ -13,6 +13,8 @@ on one 64-bit stream. Configuration is a 32-bit AHB-Lite slave on its own clock.
 The top level holds four copies of one hardened partition, `dpf_lane`, and six
 sky130 SRAM macros (four calibration tables and two vertex ring memories).
 
+![Top level, routed (top route 4): metal of the top and one level down](runs/top_final.png)
+
 ![Top-level placement and global route trial](runs/top_groute.png)
 
 ![Lane placement and global route](runs/lane_global_route.png)
@@ -23,17 +25,18 @@ The table gives every target of the specification and the measured figure
 with the run that made it. Lane figures are from its whole sign-off run
 (`runs/lane_signoff.rst`), made on the RTL and flow of commit `b7c2616`;
 later commits change only the lane's port budgets (`runs/lane_rebudget.rst`).
-Top figures are from top route 1 (flow of commit `4a08dd1`) and top final 1
-(final stage of commit `79e0586`), both in `runs/runs.rst`.
+Top figures are from top route 4, built by the flow of commit `99c9cfa` and
+timed flat with `make signoff-timing` (`runs/top_clock_tree.rst`, sections 7
+and 8), and from its whole sign-off run (`runs/top_signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.282 ns signed off; top flat -2.164 ns on top route 1 (AHB decode, `scan_in[5]`), -16.65 ns on top final 1 | lane sign-off, top route 1, top final 1 |
-| Hold at ff | met | lane +0.087 ns signed off; top flat +0.037 ns | lane sign-off, top route 1 |
+| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.282 ns signed off; top flat -0.674 ns (AHB decode into `ahb_hresp`, 2 endpoints; every clk_core path met) | lane sign-off, top route 4 |
+| Hold at ff | met | lane +0.087 ns signed off; top flat +0.050 ns | lane sign-off, top route 4 |
 | Fabric clock | 20.0 ns, asynchronous | constrained, early sign-off passes | CI |
 | Scan shift | 40.0 ns | lane +27.9 ns setup, signed off | lane sign-off |
 | Uncertainty | 0.4 / 0.6 ns setup, 50 ps hold | in the constraints, sign-off `sdc` passes | lane sign-off |
-| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 93 on hclk; shift simulation passes on the routed lane and on top route 1 | `make signoff-scan` |
+| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 93 on hclk; shift simulation passes on the routed lane and on top route 4 | `make signoff-scan` |
 | Port budgets | clusters 5.3, vertices 6.0, candidates 6.7, AHB 10 ns | constrained at mean arrival, early sign-off passes | CI |
 | Clock pin | southwest corner | 24.7 um from the corner | top floorplan |
 | Outline | 1.5:1, square partitions | top 3052.10 x 2034.56 um; lane 687.24 x 685.44 um | top floorplan |
@@ -41,10 +44,10 @@ Top figures are from top route 1 (flow of commit `4a08dd1`) and top final 1
 | Top utilization | 45% of what SRAMs and halos leave | 45.0% at floorplan | `make signoff-physical` |
 | Plain channels | at most 40 um | 33.12 um | top floorplan |
 | Layers | lane met1 to met4, top met1 to met5 | as required | lane sign-off, top flow |
-| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.018% on the workload, signed off, and 0.121% at a pessimistic 93.8 mW; top 1.54% at 417.8 mW, and 0.54% on VPWR in sign-off's `ir` check of top final 1 at the workload's 230.8 mW (tt) | lane sign-off, `make signoff-physical` on top route 1, top sign-off |
-| Clock insertion delay | at most 6.0 ns | lane alone 2.56 ns mean at ss; flat 6.585 ns at ss, missed | lane sign-off, top route 1 |
-| Clock skew | at most 0.8 ns | lane alone 0.34 ns; flat 1.143 ns at ss, missed (0.485 ns at ff) | lane sign-off, top route 1 |
-| Hold buffers | under 8% of cell area | lane 2.32%, top 1.28% | `make signoff-physical` on top route 1 |
+| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.018% on the workload, signed off, and 0.121% at a pessimistic 93.8 mW; top 1.537% at 423.0 mW, and sign-off's `ir` check passes on top route 4 | lane sign-off, `make signoff-physical` and sign-off on top route 4 |
+| Clock insertion delay | at most 6.0 ns | lane alone 2.56 ns mean at ss; flat 6.000 ns at ss (late, derated), met; `hclk` 6.439 ns | lane sign-off, top route 4 |
+| Clock skew | at most 0.8 ns | lane alone 0.34 ns; flat 0.900 ns at ss, missed (0.384 ns at ff); sign-off's port skew passes | lane sign-off, top route 4 |
+| Hold buffers | under 8% of cell area | lane 2.32%, top 1.29% | `make signoff-physical` on top route 4 |
 | Latency | 32 cycles | 26 for a lone frame, 29 worst measured | bench `frames` |
 | Throughput | 300 Mclusters/s | 300.01 | bench `workload` |
 
