@@ -87,28 +87,26 @@ Closed:
   area, utilization and channels, IR drop per level (`scripts/physical/`),
   scan chain report and shift simulation (`scripts/scan/`), four-state reset
   simulation (`scripts/four_state/`); each is seen to fail on a case in
-  `tests/cases/`.
+  `tests/cases/`;
+* the top: routed to GDS (top route 4) and run through sign-off as a whole,
+  both modes, at ss, tt and ff: `SIGNOFF OPEN dpf_top`, 26 checks pass,
+  routing, DRC and LVS among them (`runs/top_signoff.rst`,
+  `runs/signoff.csv`);
+* `make signoff` on top route 4: hold buffers 1.29%, utilization 45.0%,
+  channels 33.12 um, IR drop 1.537% (pass); scan shift through all 32 chains
+  and the four-state reset simulation pass; flat timing meets hold at both
+  corners, shift and ff setup, and the insertion limit (6.000 ns).
 
 Open:
 
-* the top is routed to GDS, but not signed off. Top route 1 (detailed route
-  without violations, 2,007 nets over an antenna ratio) timed flat at -2.164
-  ns setup at ss and missed the clock targets (insertion 6.585 ns, skew 1.143
-  ns), because the top's gated branches that span the die, balanced on
-  placement estimates, spread once routed. The final stage then rerouted 717
-  nets after its repair and left 16 shorts, 284 rule violations, 1,994
-  antenna nets and -16.65 ns setup (`runs/top_clock_tree.rst`);
-* the top's sign-off, run by groups of checks on that final layout: lock,
-  design, size, levels, gate simulation, equivalence, RTL match, structure,
-  crossings, power, IR drop, corners, parasitics, constraints, exceptions,
-  placement, macros and grid pass; slack, clocks, electrical, routing and
-  antenna fail with the figures in `signoff/pending`, as do DRC (79 deck
-  violations) and LVS (62 wires touching an SRAM's inner met1 and one supply
-  short), all where the final reroute did not converge. No whole run of the
-  top is recorded;
-* `make signoff` on the final top: hold buffers 1.28%, utilization 45.0%,
-  channels 33.12 um, IR drop 1.54% (pass); scan shift through all 32 chains
-  and the four-state reset simulation pass; flat timing fails as above;
+* the top is not signed off. Open on the pending list with their figures:
+  setup -0.679 ns at ss on the AHB decode into `ahb_hresp` (2 endpoints);
+  slew over 0.75 ns on 521 pins at ss and capacitance on 6; clock-pin slew at
+  tt (403 ps against 150 ps on 192 pins); 1,315 nets over an antenna ratio;
+* flat clock skew 0.900 ns at ss against 0.8 ns, and `hclk` insertion
+  6.439 ns (`runs/top_clock_tree.rst`, section 7);
+* a routed repair of the slew and setup misses made the layout worse and is
+  left out (section 8 of the same record);
 * the items listed in `signoff/pending`.
 
 Known weaknesses:
@@ -131,6 +129,16 @@ Known weaknesses:
   converge;
 * two lane control mutants survive (91, the quotient-overflow test, unreachable
   with 10-bit z; 94, `out_fit_valid` between results).
+* the top's stages of top route 4 ran at 6 threads (clock tree, global
+  route) and 10 (detailed route), outside make's default of 4; a run at
+  another count need not repeat it exactly;
+* the antenna checker found no routes (ANT-0008) after an incremental global
+  route that ended with overflow, so the global route stage routes the
+  repaired placement once more in full before the jumpers; on top route 3
+  that full route broke `hclk` and hold (rejected), on top route 4 it did not;
+* the ECO stage repairs nothing (`flow/top/eco.tcl`); a build from the
+  committed files reruns the lane first, since its port budgets changed after
+  its sign-off.
 
 ## Build and test
 
