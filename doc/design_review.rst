@@ -98,7 +98,8 @@ RTL, and layout figures from the trials recorded in ``runs/``.
               route overflow fell from 8,824 to 0 (``runs/top_groute.rst``)
    R14        pass: pin sides as planned and every SRAM pin has access; on top
               route 4's extracted layout all 128 address and mask pins are within
-              0.04 ns at ss (worst 0.0397 ns), so no pin goes under
+              0.04 ns at ss (worst 0.0397 ns, printed by its ECO stage,
+              ``flow/top/eco.tcl``), so no pin goes under
               ``[[timing.macro_pin]]``; 37 pins had been over on the placement
               trial's global route (worst 0.044 ns)
    S1         pass

@@ -18,6 +18,20 @@ constrain_top
 report_top_timing eco
 report_check_types -max_slew -max_capacitance -violators > $reports/eco.electrical.rpt
 
+# Slew at every SRAM address and mask pin at the slow corner, against the
+# views' 0.04 ns limit, which the flow's copies of the views leave out
+set worst 0.0
+set over  {}
+set count 0
+foreach pin [get_pins -hierarchical {*/addr0[*] */addr1[*] */wmask0[*]}] {
+  if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  incr count
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > 0.04} { lappend over "[get_full_name $pin] [format %.4f $slew]" }
+}
+puts [format "SRAM %d address and mask pins, worst slew %.4f ns, %d over 0.04 ns %s" $count $worst [llength $over] $over]
+
 # No repair is made here. Two repairs on the routed top were tried and both
 # made it worse:
 # * top final 1: repair at both corners, the legalizer free to move cells by
