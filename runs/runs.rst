@@ -31,7 +31,8 @@ reach the stage that gives the figure.
    top final 1             top    final             -16.637     -935.6    +0.024    -         300    -            top_clock_tree.rst
    top route 2             top    final             -0.604      -0.80     +0.014    -         0      -            top_clock_tree.rst
    top route 3             top    final             -0.533      -1.71     -0.204    -         -      -            top_clock_tree.rst
-   top route 4             top    detailed route    -0.601      -0.92     +0.050    -         -      -            top_clock_tree.rst
+   top route 4             top    final             -0.674      -1.00     +0.050    -         0      283,438      top_signoff.rst
+   top route 4, ECO        top    detailed route    -20.712     -1116.3   +0.050    -         17     -            top_clock_tree.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -48,5 +49,8 @@ Top route 1 is timed flat with extracted parasitics of the top and every lane
 copy. The third lane route was stopped after three passes of the detailed
 router, whose count it gives. Lane route 4 missed the slew and clock slew
 limits, which route 5 repaired. Top routes 2 to 4 are timed flat like top
-route 1; the DRC figure of top route 2 is sign-off's deck count, and its
-detailed route ended with none.
+route 1; the DRC figures of top routes 2 and 4 are sign-off's deck counts,
+and their detailed routes ended with none. The ECO row gives the detailed
+router's count (17 shorts over ``u_lane2``) of the routed repair that was
+left out, and its hold is that of the layout it started from; the area of
+top route 4 is sign-off's cell area.
