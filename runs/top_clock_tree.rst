@@ -241,8 +241,9 @@ the AHB decode (-0.604 ns: a decode net that repair buffered in a loop of six
 between AHB pins 1.5 mm apart) and the clock. On its global routes the lanes
 were the earliest groups (4.92 ns) and the top's up to 0.63 ns after them.
 
-Its sign-off run (whole, without ``--record``) passed routing, DRC and LVS
-with no violation for the first time at the top, and 23 checks in all.
+Its sign-off run (whole, without ``--record``) found no routing, DRC or LVS
+violation, the first time at the top; those three checks failed only on their
+pending rows, which no longer matched, and 23 checks passed.
 
 Top route 3 padded the lanes as well, at the root of their H (a delay cell at
 a lane's pin drives the lane's clock input and overshot every need), to up to
