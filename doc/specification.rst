@@ -664,25 +664,34 @@ fill 45% of the core area that the SRAMs and their 5 um halos leave free.
 13 Clocking
 ===========
 
-``clk_core`` enters at the southwest corner. A trunk of six ``clkbuf_16``
-stages about 500 um apart, routed on met4 and met5, runs north along the west
-edge and east along the middle of the spine to a tap between the four lane
-clock pins. Its speed must stay at or below 0.85 ns/mm at the slow corner.
+``clk_core`` enters at the southwest corner. A trunk of four ``clkbuf_16``
+stages 750 to 1,000 um apart runs north along the west edge and east along the
+middle of the spine to a tap between the four lane clock pins. Its speed must
+stay at or below 0.85 ns/mm at the slow corner.
 
-Three branches leave the tap:
+Three branches leave the trunk:
 
-- an H of ``clkbuf_16`` cells to the four lane clock pins,
-- a tree to the top's ungated registers,
-- a sparse tree to the 46 clock gates and the twelve SRAM clock pins.
+- at the tap, an H of ``clkbuf_16`` cells to the four lane clock pins,
+- at the tap's input, one stage earlier, a tree to the top's ungated
+  registers,
+- at the tap's input, a sparse tree to the clock gates and the twelve SRAM
+  clock pins.
+
+A clock gate whose registers spread over more than 1.5 mm is cloned once for
+each quarter of the die that holds them, each clone on the same clock, enable
+and test enable. Clock sinks over 700 um from their driver get a buffer of
+their own.
 
 Each lane has its own tree behind its clock pin, so the top delivers the lane
 pins earlier than its own registers by the lane's mean insertion delay. Every
 group of top registers (one clock gate, or one leaf net of the ungated tree)
 and every SRAM pin is padded with delay cells to the mean arrival at the lane
-registers. A gate whose registers would still come later is moved up its tree
-instead. Insertion delay is at most 6.0 ns from the pin to every flop and SRAM
-clock pin, and skew at most 0.8 ns over the whole domain, both read flat.
-``hclk`` has its own small tree from its pin on the south edge to the bridge.
+registers, first on placement estimates and again on the global routes. A gate
+or SRAM pin that would still come later is moved up its tree instead.
+Insertion delay is at most 6.0 ns from the pin to every flop and SRAM clock
+pin, and skew at most 0.8 ns over the whole domain, both read flat.
+``hclk`` has its own tree from a pair of inverters at its pin on the south
+edge to the bridge, with its groups padded to the latest.
 
 14 Power
 ========
