@@ -288,3 +288,11 @@ crowded AHB bridge, and three nets there kept 17 shorts over ``u_lane2`` on
 met4. The ECO stage now records the routed timing and changes no net; the
 slew and capacitance margins moved to the repair on the global routes
 (40% and 20%).
+
+A clock ECO on the same extracted parasitics was tried outside the committed
+flow: every group of top registers and every SRAM pin more than 0.45 ns
+before the latest lane was to be padded at its input. On top-only timing the
+twelve needs were 0.04 to 0.12 ns (``u_config``'s port gate clone 0.120 ns,
+the calibration capture gates 0.056 to 0.116 ns), and every delay cell and
+clock buffer, ``clkbuf_16`` included, added more than the need plus 0.1 ns,
+so no cell was placed. The skew of 0.900 ns stays open.
