@@ -700,12 +700,19 @@ the sorter at its east end. The channel between the two lanes of a
 row is a plain channel of at most 40 um.
 
 The AHB pins, ``hclk`` and ``hresetn`` enter on the south edge, in the 80 um
-gap between the southwest calibration SRAM and ``u_lane2``. The bridge is
-placed by the timing-driven placer with the rest of the spine. Two fixed
-places for it were tried (a strip at the spine end of that gap, and one below
-the southeast ring SRAM), and in both the global route did not converge,
-because the bridge's nets then crowded one gap with the SRAM and lane nets
-already there.
+gap between the southwest calibration SRAM and ``u_lane2``, with scan chain
+31, which holds the bridge's registers. The bridge is placed by the
+timing-driven placer with the rest of the spine, and any of its cells that the
+placer leaves east of that gap and south of the spine is moved into the gap at
+its own height before legalization. Two fixed places for the whole bridge were
+tried (a strip at the spine end of that gap, and one below the southeast ring
+SRAM), and in both the global route did not converge, because the bridge's
+nets then crowded one gap with the SRAM and lane nets already there.
+
+The core reset, ``test_mode``, ``scan_en`` and scan pins 0 to 30 enter on the
+east edge across the spine, beside the candidate pins, since the lanes' test
+pins and the core reset synchronizer are on the spine. ``scan_en`` and
+``test_mode`` are buffered at their pins.
 
 Each lane input is driven inside the lane by one ``buf_4`` at its
 pin, and the lane's abstract gives every pin the gate and diffusion areas on
@@ -748,8 +755,13 @@ Each lane has its own tree behind its clock pin, so the top delivers the lane
 pins earlier than its own registers by the lane's mean insertion delay. Every
 group of top registers (one clock gate, or one leaf net of the ungated tree)
 and every SRAM pin is padded with delay cells to the mean arrival at the lane
-registers, first on placement estimates and again on the global routes. A gate
-or SRAM pin that would still come later is moved up its tree instead.
+registers, first on placement estimates, again on the global routes, and last
+on the extracted parasitics of the detailed routes, in both rounds of the
+routed repair. A gate or SRAM pin that would still come later is moved up its
+tree at the tree stage. The ungated tree has a common pad in front of its
+root; where its latest leaf comes after the lane registers on the global or
+the detailed routes, cells of that pad are taken out or made smaller, as long
+as that leaf stays within 50 ps before the lane registers.
 Insertion delay is at most 6.0 ns from the pin to every flop and SRAM clock
 pin, and skew at most 0.8 ns over the whole domain, both read flat.
 ``hclk`` has its own tree from a pair of inverters to the bridge, the first
@@ -759,6 +771,10 @@ delay is held to the same 6.0 ns. Leaves of every tree are ``clkbuf_16``
 cells driving at most 16 sinks within 60 um (about 0.07 pF, 139 ps at the
 slow corner), so that every clock pin of the tree stays within the 150 ps
 slew that sign-off reads at the typical corner, with margin at the slow one.
+The tree builder does not keep that bound below the gates and on ``hclk``,
+so any net there whose sinks spread over more than 100 um gets one
+``clkbuf_8`` for every 16 of its sinks in each 80 um square. This is done at
+the tree stage, before the groups are padded.
 
 14 Power
 ========

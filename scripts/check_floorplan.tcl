@@ -334,7 +334,7 @@ if {$level eq "lane"} {
   result channel_width $channel_ok "widths $widths um, limit 40"
 
   check_pin_sides {clk_core corner clu* west vtx_* north cand_* east ahb_* south hclk south hresetn south \
-    rst_core_n south test_mode south scan_* south}
+    scan_in\[31\] south scan_out\[31\] south rst_core_n east test_mode east scan_* east}
   set clock [$block findBTerm clk_core]
   lassign [pin_centre $clock] clock_x clock_y
   set corner [expr {hypot($clock_x - $die_x0, $clock_y - $die_y0)}]

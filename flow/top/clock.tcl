@@ -4,6 +4,18 @@
 
 source /opt/signoff/sdc.tcl
 
+# A routed net that a clock edit changes loses its wires and guides first:
+# the incremental global route stopped on a changed net whose old guides no
+# longer reached its pins (GRT-0703) in a trial run's routed repair
+proc release_routes {nets} {
+  foreach net $nets {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+    }
+  }
+}
+
 # The group of a register is the nearest clock gate above it, or else the net
 # that clocks it. The second value is the pin where the group takes a delay:
 # the gate's clock pin, or the input of the buffer that drives the net.
@@ -202,7 +214,7 @@ proc buffer_far_sinks {far size long} {
       }
       set x [expr {$sum_x / [llength $sinks]}]
       set y [expr {$sum_y / [llength $sinks]}]
-      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name clk_far -net_name clk_far \
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name clk_far -net_name clk_far_net \
         -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
       incr added
       # Below a plain buffer, the new buffer takes that buffer's input, so
@@ -215,7 +227,7 @@ proc buffer_far_sinks {far size long} {
         $input connect [[$driver findITerm A] getNet]
       }
       if {abs($x - $driver_x) + abs($y - $driver_y) > $long * 1000} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_far -net_name clk_far \
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_far -net_name clk_far_net \
           -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
           -location [list [expr {($x + $driver_x) / 2000.0}] [expr {($y + $driver_y) / 2000.0}]]
         incr added
@@ -263,14 +275,76 @@ proc lane_target {means} {
   return $target
 }
 
+# Whether a pad pin is the input of a buffer whose net drives registers and
+# clock buffers both. Padded there, the group's delay would also reach every
+# group below it.
+proc mixed_pad {pad} {
+  set inst [[sta::sta_to_db_pin [get_pins $pad]] getInst]
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} { return 0 }
+  set registers 0
+  set buffers   0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {([$master isSequential] || [$master isBlock]) && [regexp {^(CLK|clk0|clk1|clk_core)$} [[$load getMTerm] getName]]} {
+        incr registers
+      } elseif {[regexp {clkbuf|clkinv|clkdly|sdlclkp} [$master getName]]} {
+        incr buffers
+      }
+    }
+  }
+  return [expr {$registers > 0 && $buffers > 0}]
+}
+
+# The registers on a mixed pad's net get a clkbuf_8 of their own, at their
+# middle. Returns the new pad pin and the delay that the buffer added.
+proc separate_registers {pad clock corner} {
+  set inst  [[sta::sta_to_db_pin [get_pins $pad]] getInst]
+  set pins  {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isInputSignal] || !([$master isSequential] || [$master isBlock])
+          || ![regexp {^(CLK|clk0|clk1|clk_core)$} [[$load getMTerm] getName]]} continue
+      lassign [$load getAvgXY] found x y
+      set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      lappend pins [get_pins $name]
+      if {![info exists probe]} { set probe $name }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![info exists probe]} { return [list $pad 0.0] }
+  set before [pin_arrival $probe $clock $corner]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name clk_split -net_name clk_split_net \
+    -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  return [list "[get_full_name $buffer]/A" [expr {[pin_arrival $probe $clock $corner] - $before}]]
+}
+
 # Pads every pin of needs, a dict of pad pin and the delay it needs. A pad can
 # stand below another, as a far sinks' buffer below its leaf's buffer, so the
 # pads are taken from the earliest down, and each need is cut by whatever the
 # pads above it have added since it was measured. Returns the cells added.
 proc pad_groups {needs clock corner} {
   set order {}
+  set mixed 0
   dict for {pad need} $needs {
+    if {[mixed_pad $pad]} {
+      lassign [separate_registers $pad $clock $corner] pad added
+      set need [expr {$need - $added}]
+      incr mixed
+    }
     lappend order [list $pad $need [pin_arrival $pad $clock $corner]]
+  }
+  if {$mixed} {
+    puts "CLOCK $mixed groups given a buffer of their own, since their net drives clock buffers too"
   }
   set count 0
   foreach entry [lsort -real -index 2 $order] {
@@ -281,4 +355,225 @@ proc pad_groups {needs clock corner} {
     }
   }
   return $count
+}
+
+# Whether a clock net hangs below the register tree's root, ungated
+proc in_register_tree {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "clk_top_root"} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# A clock net whose register and macro sinks spread over more than span um
+# gives its far sinks a slow edge: the builder's leaves of up to 16 sinks
+# within 60 um held for the main tree, but its gated and hclk nets of a few
+# dozen sinks came out as leaves up to 742 um across, and 164 register clock
+# pins were over 150 ps at the typical corner on top route 9 (up to 462 ps).
+# The sinks of such a net are split by squares of size um, and each square
+# gets a clkbuf_8 at the middle of its sinks, all on the old net, so that
+# every sink of the net passes one more buffer of the same kind. Buffers
+# below the net (far sinks' buffers, delay cells) are left on it. The register
+# tree is left alone: split there on a trial run, its split groups came up to
+# 0.83 ns after the target on the global routes, which no pad can take back.
+# Returns the number of buffers added.
+proc split_spread_leaves {span size} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {[string match clk_trunk* $name] || [string match clk_tap* $name] || [string match clk_lane* $name]} continue
+    if {[in_register_tree $net]} continue
+    lappend nets $net
+  }
+  set added 0
+  set split 0
+  foreach net $nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![$master isBlock] && ![string match *sdlclkp* [$master getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend sinks [list $iterm $x $y] }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span * 1000} continue
+    set squares {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      dict lappend squares "[expr {int($x / ($size * 1000))}],[expr {int($y / ($size * 1000))}]" $sink
+    }
+    # A square of more than 16 sinks is cut west to east into groups of 16
+    set groups {}
+    dict for {key group} $squares {
+      set group [lsort -real -index 1 $group]
+      for {set first 0} {$first < [llength $group]} {incr first 16} {
+        lappend groups [lrange $group $first [expr {$first + 15}]]
+      }
+    }
+    foreach group $groups {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        lassign $sink iterm x y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $group] / 1000.0}]
+      set y [expr {$sum_y / [llength $group] / 1000.0}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name clk_split -net_name clk_split_net \
+        -load_pins $pins -location [list $x $y]
+      incr added
+    }
+    incr split
+  }
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clk_split* [[$driver getInst] getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "CLOCK $split nets over $span um split by $size um squares, $added buffers"
+  return $added
+}
+
+# Takes delay cells out of the register tree's common pad, largest first,
+# while its latest register group, at latest ns, stays within 50 ps before
+# the target. The pad was sized on placement estimates at the tree stage, and
+# on the global routes of top route 9 the register leaves came up to 0.33 ns
+# after the lanes' registers. A cell's saving is measured at the root's
+# input, since a removed cell's own delay overstates it (0.39 ns against
+# 0.17 ns for a clkbuf_2 before the root), and a cell that saves too much is
+# put back and made faster instead. On the detailed routes a cell is only
+# made faster: the incremental global route stopped on a net that lost a
+# buffer there (GRT-0703). Returns the time saved in ns.
+proc trim_common_pad {latest target {removal 1}} {
+  global delay_cells
+  set block [ord::get_db_block]
+  set pads  {}
+  set net   [[[$block findInst clk_top_root] findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clkdelay* [[$driver getInst] getName]]} {
+    set inst [$driver getInst]
+    lappend pads [list [lsearch $delay_cells [[$inst getMaster] getName]] [$inst getName]]
+    set net [[$inst findITerm A] getNet]
+  }
+  set saved   0.0
+  set taken   0
+  set resized 0
+  foreach pad [lsort -integer -index 0 $pads] {
+    set inst   [$block findInst [lindex $pad 1]]
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set cell   [get_cells $name]
+    if {$removal} {
+      lassign [$inst getLocation] x y
+      set loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      set before [pin_arrival clk_top_root/A clk_core slow]
+      release_routes [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]]
+      remove_buffers $cell
+      set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
+      if {$latest - $saved - $saving >= $target - 0.05} {
+        set saved [expr {$saved + $saving}]
+        incr taken
+        continue
+      }
+      # Too much: the cell goes back and steps down instead
+      set cell [insert_buffer -buffer_cell $master -buffer_name clkdelay -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    }
+    # Smaller delay cells, then plain clock buffers
+    set steps [concat [lrange $delay_cells [expr {[lsearch $delay_cells $master] + 1}] end] \
+      sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
+    # The master is swapped in the database: the resizer's own swap left the
+    # parasitics of the routed repair inconsistent for the padding after it
+    # (EST-0104)
+    set swapped [$block findInst [get_full_name $cell]]
+    set before  [pin_arrival clk_top_root/A clk_core slow]
+    foreach smaller $steps {
+      $swapped swapMaster [[ord::get_db] findMaster $smaller]
+      set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
+      if {$latest - $saved - $saving < $target - 0.05} {
+        $swapped swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      set master $smaller
+      set resized_saving $saving
+    }
+    if {[info exists resized_saving]} {
+      set saved [expr {$saved + $resized_saving}]
+      incr resized
+      unset resized_saving
+    }
+  }
+  puts [format "CLOCK latest register group %.3f ns, target %.3f ns: %d of %d common pad cells out, %d faster, %.3f ns saved" \
+    $latest $target $taken [llength $pads] $resized $saved]
+  return $saved
+}
+
+# Latest register group of the means
+proc latest_register_group {means} {
+  set latest 0.0
+  dict for {group entry} $means {
+    if {[string match net:* $group]} {
+      set latest [expr {max($latest, [lindex $entry 1])}]
+    }
+  }
+  return $latest
+}
+
+# The means with the register groups moved earlier by saved ns
+proc after_pad_trim {means saved} {
+  dict for {group entry} $means {
+    if {[string match net:* $group]} {
+      dict set means $group [list [lindex $entry 0] [expr {[lindex $entry 1] - $saved}]]
+    }
+  }
+  return $means
+}
+
+# Gates and SRAM pins later than the target by more than margin ns move one
+# buffer up their tree, as at the tree stage. On the global routes of a trial
+# run the sparse tree came up to 1.07 ns later than its placement estimates
+# (u_ring0's clock pin), after the tree stage had balanced it. The saving is
+# measured at the pin on the current estimates and taken off the group's
+# mean. Returns the new means.
+proc raise_late_groups {means target margin} {
+  set raised 0
+  dict for {group entry} $means {
+    lassign $entry pad mean
+    if {!([string match gate:* $group] || ([string match pin:* $group] && ![string match pin:u_lane* $group]))
+        || $pad eq "" || $mean <= $target + $margin} continue
+    set iterm  [sta::sta_to_db_pin [get_pins $pad]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    set before [pin_arrival $pad clk_core slow]
+    release_routes [list [$iterm getNet] [[[$driver getInst] findITerm A] getNet]]
+    $iterm disconnect
+    $iterm connect [[[$driver getInst] findITerm A] getNet]
+    dict set means $group [list $pad [expr {$mean - ($before - [pin_arrival $pad clk_core slow])}]]
+    incr raised
+  }
+  puts "CLOCK $raised late gates and SRAM pins moved up the tree"
+  return $means
 }

@@ -308,6 +308,9 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
 # a buffer of their own, and one more halfway where the way is long.
 buffer_far_sinks 700 300 1000
 
+# Spread nets below the gates and on hclk, split by 80 um squares
+split_spread_leaves 100 80
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1500 1000}
 set_propagated_clock [all_clocks]

@@ -4,8 +4,16 @@
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] constrain.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 read_timing_views {slow fast}
-read_db $::env(TOP_BUILD)/route.odb
+# The first round repairs the detailed routes, the second (eco2.tcl) repairs
+# the first round's result on its own extracted parasitics, since nets that a
+# round reroutes carry only estimates while it runs
+if {![info exists ::eco_input]} {
+  set ::eco_input  route
+  set ::eco_output eco
+}
+read_db $::env(TOP_BUILD)/$::eco_input.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
@@ -18,11 +26,11 @@ set block   [ord::get_db_block]
 # Nets that the repair changes get placement estimates, and every other net
 # keeps its extracted parasitics
 estimate_parasitics -placement
-read_spef -corner slow $::env(TOP_BUILD)/route.slow.spef
-read_spef -corner fast $::env(TOP_BUILD)/route.fast.spef
+read_spef -corner slow $::env(TOP_BUILD)/$::eco_input.slow.spef
+read_spef -corner fast $::env(TOP_BUILD)/$::eco_input.fast.spef
 constrain_top
-report_top_timing eco
-report_check_types -max_slew -max_capacitance -violators > $reports/eco.electrical.rpt
+report_top_timing $::eco_output
+report_check_types -max_slew -max_capacitance -violators > $reports/$::eco_output.electrical.rpt
 
 # Slew at every SRAM address and mask pin at the slow corner, against the
 # views' 0.04 ns limit, which the flow's copies of the views leave out
@@ -79,17 +87,64 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.15
 global_route -start_incremental
 
+# ============================================================================
+# Clock balance
+# ============================================================================
+# The groups were balanced on placement estimates and again on the global
+# routes. Here they are measured on the extracted routes, and every group more
+# than 50 ps before the lanes' registers is padded. Where the register tree's
+# latest group comes after the lanes, its common pad is made faster at the end
+# of the stage, so the register groups are padded that much later here. A
+# group after the target is reported and left.
+set lane_insertion [read_lane_insertion $::env(TOP_LANE_CLOCK)]
+set means  [group_means]
+set target [lane_target $means]
+set latest_register [latest_register_group $means]
+set trim   [expr {max(0.0, $latest_register - $target)}]
+set needs  {}
+set late   0
+dict for {group entry} $means {
+  lassign $entry pad mean
+  if {[string match pin:u_lane* $group]} continue
+  set goal [expr {[string match net:* $group] ? $target + $trim : $target}]
+  if {$mean > $goal + 0.05} {
+    puts [format "CLOCK %s at %.3f ns is after the target %.3f ns on the routes" $group $mean $goal]
+    incr late
+  } elseif {$pad ne "" && $goal - $mean > 0.05} {
+    dict set needs $pad [expr {$goal - $mean}]
+  }
+}
+set count [pad_groups $needs clk_core slow]
+puts [format "CLOCK %d delay cells in %d groups to %.3f ns on the routes, %d groups after it" \
+  $count [dict size $needs] $target $late]
+
+set hclk_means  [group_latencies hclk slow]
+set hclk_latest 0.0
+dict for {group entry} $hclk_means {
+  set hclk_latest [expr {max($hclk_latest, [lindex $entry 2])}]
+}
+set needs {}
+dict for {group entry} $hclk_means {
+  lassign $entry pad number mean
+  if {$pad ne "" && $hclk_latest - $mean > 0.05} {
+    dict set needs $pad [expr {$hclk_latest - $mean}]
+  }
+}
+set count [pad_groups $needs hclk slow]
+puts [format "CLOCK hclk: %d delay cells to its latest group at %.3f ns on the routes" $count $hclk_latest]
+report_insertion clk_core $reports/${::eco_output}.clock.txt
+
 # Margins are kept for the difference between the estimates that the
 # repair puts on its new nets and their extracted values. With 20%, twice
 # as many cells changed (top eco 1), and the rerouted nets took detours.
 repair_design -slew_margin 10 -cap_margin 10
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_design.electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${::eco_output}_design.electrical.rpt
 
 # The hclk root inverter drives the wire to the second inverter of the root
 # (0.95 pF at ss on top route 4, over its 0.84 pF limit). repair_design
 # leaves clock nets alone, so the inverter is sized up when its output is
 # over a limit. The whole hclk tree moves with it, so its skew stays.
-set channel [open $reports/eco_design.electrical.rpt]
+set channel [open $reports/${::eco_output}_design.electrical.rpt]
 set root_over [regexp -line {^hclk_root_first/Y\s} [read $channel]]
 close $channel
 if {$root_over} {
@@ -102,6 +157,10 @@ puts "ECO hclk root inverter sized up: [expr {$root_over ? "yes" : "no"}]"
 # extracted (top eco 1), and the AHB decode came out 0.28 ns worse than its
 # estimate, which the margin covers.
 repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap"
+
+# Hold at ff came out 9 to 11 ps short on the extracted routes of a trial
+# run, where the stages before had met it on estimates
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 
 # ============================================================================
 # Placement of new and resized cells
@@ -414,8 +473,9 @@ puts "ECO $cornered buffers placed on the other corner of their chain's route"
 puts "ECO [llength $reverted] resized cells put back: $reverted"
 puts "ECO [llength $rejected] new cells without a site within [expr {$bound / 1000}] um: $rejected"
 
-# Every new cell is a buffer, since the timing repair only sizes and swaps
-# pins. remove_buffers with no names would take out every buffer.
+# Every new cell is a buffer or a delay cell, since
+# the setup repair only sizes and swaps pins. remove_buffers with no names
+# would take out every buffer.
 if {[llength $rejected]} {
   set buffers [get_cells $rejected]
   if {[llength $buffers] != [llength $rejected]} {
@@ -423,8 +483,62 @@ if {[llength $rejected]} {
   }
   remove_buffers {*}$buffers
 }
-report_top_timing eco_repaired
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_repaired.electrical.rpt
+
+# The common pad's swap comes last, since after a swap the resizer found the
+# routed parasitics inconsistent (EST-0104) on its next buffer. The swapped
+# cell goes on the nearest free site to its old centre.
+set pad_cells  {}
+foreach name [lmap cell [get_cells clkdelay*] {get_full_name $cell}] {
+  if {[dict exists $masters $name]} { lappend pad_cells $name }
+}
+set pad_before [dict create]
+foreach name $pad_cells {
+  set inst [$block findInst $name]
+  dict set pad_before $name [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] getWidth]]
+}
+trim_common_pad $latest_register $target 0
+foreach name $pad_cells {
+  set inst [$block findInst $name]
+  lassign [dict get $pad_before $name] old_master location old_width
+  if {[[$inst getMaster] getName] eq $old_master} continue
+  lassign $location x y
+  set kept {}
+  foreach other [dict get $occupied $y] {
+    if {[lindex $other 3] ne $name} { lappend kept $other }
+  }
+  dict set occupied $y $kept
+  set width [[$inst getMaster] getWidth]
+  set site  [nearest_site $width [expr {$x + ($old_width - $width) / 2}] $y $bound 0]
+  if {$site eq ""} {
+    set site [nearest_site $width [expr {$x + ($old_width - $width) / 2}] $y $bound 1]
+  }
+  if {$site eq ""} {
+    $inst swapMaster [[ord::get_db] findMaster $old_master]
+    occupy $y $x [expr {$x + $old_width}] cell $name
+    puts "CLOCK common pad cell $name kept as $old_master: no site"
+    continue
+  }
+  lassign $site x y orient distance
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus [dict get $statuses $name]
+  set kept {}
+  foreach other [dict get $occupied $y] {
+    lassign $other low high kind other_name
+    if {$kind eq "decap" && $low < $x + $width && $high > $x} {
+      odb::dbInst_destroy [$block findInst $other_name]
+      incr evicted
+    } else {
+      lappend kept $other
+    }
+  }
+  dict set occupied $y $kept
+  occupy $y $x [expr {$x + $width}] cell $name
+  dict set placed $name 1
+}
+report_top_timing ${::eco_output}_repaired
+report_check_types -max_slew -max_capacitance -violators > $reports/${::eco_output}_repaired.electrical.rpt
 
 # ============================================================================
 # Placement checks
@@ -462,7 +576,7 @@ foreach name [dict keys $placed] {
   }
 }
 puts "ECO $unpowered supply pins of new or resized cells left unconnected"
-check_placement -verbose -report_file_name $reports/eco.placement.rpt
+check_placement -verbose -report_file_name $reports/$::eco_output.placement.rpt
 
 # ============================================================================
 # Reroute
@@ -489,15 +603,15 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO $rerouted nets to reroute"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco.congestion.rpt
+# No congestion report: its file name came out garbled in a trial run, and
+# the route stopped (ODB-0269)
+global_route -end_incremental -allow_congestion
 
 # The router's first pass reworks every routed net in boxes of 7 by 7
 # global-route cells, and it stops (DRT-1231, a pin without an access point)
 # where a wire of the first route ends on a box edge inside a pin whose
 # access points all lie in the next box. Such nets lose their wires too and
 # are routed afresh from their guides.
-set grid_x [[$block getGCellGrid] getGridX]
-set worker [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
 proc crosses_edge {low high step} {
   expr {($low + $step - 1) / $step * $step <= $high}
 }
@@ -510,66 +624,189 @@ proc boxes_of {x y step} {
   }
   return $boxes
 }
-set edge_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {[crosses_edge [$box xMin] [$box xMax] $worker] || [crosses_edge [$box yMin] [$box yMax] $worker]} {
-      lappend pins $iterm
+proc reroute_stranded_nets {} {
+  set block [ord::get_db_block]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set worker [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  set edge_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[crosses_edge [$box xMin] [$box xMax] $worker] || [crosses_edge [$box yMin] [$box yMax] $worker]} {
+        lappend pins $iterm
+      }
     }
-  }
-  if {![llength $pins]} continue
-  set points  {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lappend points [lrange [$decoder getPoint] 0 1]
+    if {![llength $pins]} continue
+    set points  {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lappend points [lrange [$decoder getPoint] 0 1]
+      }
     }
-  }
-  set stranded 0
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] origin_x origin_y
-    set accesses {}
-    foreach access [$iterm getPrefAccessPoints] {
-      lassign [$access getPoint] x y
-      lappend accesses [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]]
-    }
-    if {![llength $accesses]} continue
-    foreach geometry [$iterm getGeometries] {
-      set rect [lindex $geometry 1]
-      foreach point $points {
-        lassign $point x y
-        if {$x < [$rect xMin] || $x > [$rect xMax] || $y < [$rect yMin] || $y > [$rect yMax]} continue
-        foreach box [boxes_of $x $y $worker] {
-          lassign $box column row
-          set reached 0
-          foreach access $accesses {
-            lassign $access access_x access_y
-            if {$access_x >= $column * $worker && $access_x <= ($column + 1) * $worker &&
-                $access_y >= $row * $worker && $access_y <= ($row + 1) * $worker} {
-              set reached 1
-              break
+    set stranded 0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] origin_x origin_y
+      set accesses {}
+      foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] x y
+        lappend accesses [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]]
+      }
+      if {![llength $accesses]} continue
+      foreach geometry [$iterm getGeometries] {
+        set rect [lindex $geometry 1]
+        foreach point $points {
+          lassign $point x y
+          if {$x < [$rect xMin] || $x > [$rect xMax] || $y < [$rect yMin] || $y > [$rect yMax]} continue
+          foreach box [boxes_of $x $y $worker] {
+            lassign $box column row
+            set reached 0
+            foreach access $accesses {
+              lassign $access access_x access_y
+              if {$access_x >= $column * $worker && $access_x <= ($column + 1) * $worker &&
+                  $access_y >= $row * $worker && $access_y <= ($row + 1) * $worker} {
+                set reached 1
+                break
+              }
             }
+            if {!$reached} { set stranded 1 }
           }
-          if {!$reached} { set stranded 1 }
         }
       }
     }
+    if {$stranded} {
+      odb::dbWire_destroy [$net getWire]
+      incr edge_nets
+    }
   }
-  if {$stranded} {
-    odb::dbWire_destroy [$net getWire]
-    incr edge_nets
-    incr rerouted
-  }
+  return $edge_nets
 }
+set edge_nets [reroute_stranded_nets]
+incr rerouted $edge_nets
 puts "ECO $edge_nets more nets rerouted, whose wires end on a router box edge inside a pin"
 
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+detailed_route -output_drc $reports/$::eco_output.drc.rpt -verbose 1
 puts "ECO $rerouted nets rerouted in all"
-check_antennas -report_file $reports/eco.antenna.rpt
+check_antennas -report_file $reports/$::eco_output.antenna.rpt
+
+# ============================================================================
+# Antenna diodes
+# ============================================================================
+# The flow's diode repair on the detailed routes failed in its own legalizer
+# (DPL-0036, 81 of 1,112 diodes) on top route 9, and took every diode out
+# again: 981 nets stayed over a ratio, long met3 and met4 runs into cell gates
+# and lane inputs. Here each pin over a ratio gets a diode on the nearest free
+# site within the bound, a decap cell counting as free where no other site
+# is, and only the nets that took a diode are routed again.
+proc antenna_pins {file} {
+  set found   {}
+  set net     ""
+  set pin     ""
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
+      dict set found "$net $pin" [list $net $pin]
+    }
+  }
+  close $channel
+  return [dict values $found]
+}
+
+proc plain {name} { string map {\\ ""} $name }
+
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_width  [$diode_master getWidth]
+set nets_by_name {}
+foreach net [$block getNets] {
+  dict set nets_by_name [plain [$net getName]] $net
+}
+set violations [antenna_pins $reports/$::eco_output.antenna.rpt]
+set diodes     0
+set unfound    {}
+set unplaced   {}
+set diode_nets {}
+set farthest   0
+global_route -start_incremental
+foreach entry $violations {
+  lassign $entry net_name pin_name
+  set net   [expr {[dict exists $nets_by_name [plain $net_name]] ? [dict get $nets_by_name [plain $net_name]] : "NULL"}]
+  set iterm "NULL"
+  if {$net ne "NULL"} {
+    foreach candidate [$net getITerms] {
+      if {[plain "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"] eq [plain $pin_name]} {
+        set iterm $candidate
+        break
+      }
+    }
+  }
+  if {$iterm eq "NULL"} {
+    lappend unfound $pin_name
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set site [nearest_site $diode_width $pin_x $pin_y $bound 0]
+  if {$site eq ""} {
+    set site [nearest_site $diode_width $pin_x $pin_y $bound 1]
+  }
+  if {$site eq ""} {
+    lappend unplaced $pin_name
+    continue
+  }
+  lassign $site x y orient distance
+  set diode [odb::dbInst_create $block $diode_master "${::eco_output}_diode_$diodes"]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus FIRM
+  [$diode findITerm DIODE] connect $net
+  set right [expr {$x + $diode_width}]
+  set kept {}
+  foreach other [dict get $occupied $y] {
+    lassign $other low high kind other_name
+    if {$kind eq "decap" && $low < $right && $high > $x} {
+      odb::dbInst_destroy [$block findInst $other_name]
+      incr evicted
+    } else {
+      lappend kept $other
+    }
+  }
+  dict set occupied $y $kept
+  occupy $y $x $right cell [$diode getName]
+  dict set diode_nets [$net getName] $net
+  set farthest [expr {max($farthest, $distance)}]
+  incr diodes
+}
+global_connect
+puts [format "ECO %d pins over an antenna ratio, %d diodes placed up to %.1f um from their pin" \
+  [llength $violations] $diodes [expr {$farthest / 1000.0}]]
+puts "ECO [llength $unfound] violating pins not found: [lrange $unfound 0 20]"
+puts "ECO [llength $unplaced] violating pins without a site within [expr {$bound / 1000}] um: [lrange $unplaced 0 20]"
+dict for {name net} $diode_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+set edge_nets [reroute_stranded_nets]
+puts "ECO [dict size $diode_nets] nets with diodes and $edge_nets nets on router box edges rerouted"
+check_placement -verbose -report_file_name $reports/${::eco_output}_diodes.placement.rpt
+detailed_route -output_drc $reports/${::eco_output}_diodes.drc.rpt -verbose 1
+check_antennas -report_file $reports/${::eco_output}_diodes.antenna.rpt
+
+# Nets of two pins or more that no route reaches
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "ECO [llength $unrouted] nets without wires: [lrange $unrouted 0 10]"
 
 # ============================================================================
 # Names
@@ -587,4 +824,4 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO $renamed nets renamed apart from cells"
-write_db $::env(TOP_BUILD)/eco.odb
+write_db $::env(TOP_BUILD)/$::eco_output.odb

@@ -4,12 +4,12 @@
 
 source [file join [file dirname [info script]] views.tcl]
 read_timing_views slow
-read_db $::env(TOP_BUILD)/eco.odb
+read_db $::env(TOP_BUILD)/eco2.odb
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 set reports $::env(TOP_BUILD)/reports
 
-# The routed repair is the stage before (eco.tcl), and this one changes no
+# The routed repair is the stage before (eco.tcl, twice), and this one changes no
 # net. Timing is read flat on the final parasitics, by make signoff-timing.
 check_antennas -report_file $reports/final.antenna.rpt
 

@@ -71,6 +71,13 @@ report_insertion clk_core $reports/global_route_first.clock.txt
 # routes yet.
 set means  [group_means]
 set target [lane_target $means]
+# The common pad's saving is measured on placement estimates, as the
+# padding below is, and taken off the register groups' routed means
+global_route -start_incremental
+estimate_parasitics -placement
+set means  [after_pad_trim $means [trim_common_pad [latest_register_group $means] $target]]
+set means  [raise_late_groups $means $target 0.1]
+
 # On the global routes of the run before, the lanes were the earliest groups
 # (4.92 to 4.96 ns) and the top's groups came up to 0.63 ns after them, the
 # SRAM pins of the sparse tree last. The lane pins are then padded as well,
@@ -83,6 +90,7 @@ dict for {group entry} $means {
   }
 }
 set target [expr {max($target, min($latest, $target + 0.35))}]
+
 # A delay cell at a lane's clock pin drives the lane's clock input, and even
 # the smallest step there came out over the need, so the lanes are padded
 # together at the input of the H's root buffer.
@@ -108,8 +116,6 @@ dict for {group entry} $means {
     dict set needs $pad [expr {$target - $mean}]
   }
 }
-global_route -start_incremental
-estimate_parasitics -placement
 set count [pad_groups $needs clk_core slow]
 puts [format "CLOCK %d delay cells in %d groups to %.3f ns on the global routes" $count [dict size $needs] $target]
 

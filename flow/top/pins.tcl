@@ -24,11 +24,9 @@ lassign [macro_box u_lane3]  lane3_low - - -
 lassign [macro_box u_cal2*]  - cal2_bottom cal2_east -
 lassign [macro_box u_ring0*] ring0_low - ring0_high -
 
-# Clusters west across the spine, candidates east beside the sorter
+# Clusters west across the spine
 set_io_pin_constraint -region left:[span [expr {$spine_low + 10}] [expr {$spine_high - 10}]] \
   -pin_names [get_ports {clu*}]
-set_io_pin_constraint -region right:[span [expr {$spine_low + 10}] [expr {$spine_high - 10}]] \
-  -pin_names [get_ports {cand_*}]
 
 # Vertices north, above the ring SRAM that takes the even words
 set_io_pin_constraint -region top:[span $ring0_low $ring0_high] \
@@ -41,11 +39,14 @@ set_io_pin_constraint -region top:[span $ring0_low $ring0_high] \
 set_io_pin_constraint -region bottom:[span [expr {$cal2_east + 2}] [expr {$lane2_low - 2}]] \
   -pin_names [get_ports {ahb_* hclk hresetn scan_in[31] scan_out[31]}]
 
-# Core reset and test south, at the mouth of the channel between the lanes,
-# which carries them to the spine
+# Core reset and test east across the spine with the candidates. From the
+# mouth of the channel between the south lanes (top route 9), their nets ran
+# 700 um and more to the lanes' pins on the spine, some along the strip under
+# the lanes on met1, and 62 of the 161 slew violations at ss were on them or
+# on their port buffers' nets.
 set core_scan [get_ports {scan_in* scan_out*} -filter "name != scan_in\[31\] && name != scan_out\[31\]"]
-set_io_pin_constraint -region bottom:[span [expr {$lane2_high + 0.5}] [expr {$lane3_low - 0.5}]] \
-  -pin_names [concat [get_ports {rst_core_n test_mode scan_en}] $core_scan]
+set_io_pin_constraint -region right:[span [expr {$spine_low + 10}] [expr {$spine_high - 10}]] \
+  -pin_names [concat [get_ports {cand_* rst_core_n test_mode scan_en}] $core_scan]
 
 # Core clock at the southwest corner, below the southwest SRAM
 place_pin -pin_name clk_core -layer met3 -location [list 0 [expr {$cal2_bottom / 2}]] \

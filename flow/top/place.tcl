@@ -33,6 +33,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The AHB bridge stays in the southwest gap with its pins and its clock. Its
+# registers lie between the AHB pins on the south edge and the configuration
+# block on the spine, so the placer left some over u_lane2's footprint, and
+# the legalizer took those to the nearest free rows: nine at the mouth of the
+# channel east of u_lane2 and eight beyond u_lane3 on top route 9, up to
+# 1.6 mm from the hclk pin (hclk port skew 3.02 ns, through a far-sink
+# buffer). Every bridge cell east of u_lane2's west edge and south of the
+# spine goes to the gap at its own height.
+set lane2_box [[$block findInst u_lane2] getBBox]
+set bridge_moved 0
+foreach inst [$block getInsts] {
+  if {![string match u_ahb_bridge.* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > [$lane2_box xMin] && $y < [$lane2_box yMax]} {
+    $inst setLocation [expr {[$lane2_box xMin] - 20 * $dbu - $width}] $y
+    incr bridge_moved
+  }
+}
+puts "place: $bridge_moved AHB bridge cells moved into the southwest gap"
+
 # ============================================================================
 # Scan chains
 # ============================================================================
@@ -187,6 +208,25 @@ puts "sram pins: $moved capture registers moved beside their outputs"
 # ============================================================================
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# buffer_ports skips inputs under case analysis, and on top route 9 the
+# scan_en pin still drove bridge registers and repair buffers directly, at
+# 2.03 ns of slew. scan_en and test_mode get an input buffer at their pin
+# here, and repair_design then builds the tree behind it.
+foreach port {scan_en test_mode} {
+  set bterm [$block findBTerm $port]
+  set box   [$bterm getBBox]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set core  [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name ${port}_input -net_name ${port}_input \
+    -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
 # A driver every 400 um on long nets (repair_design -max_wire_length) put
 # about a hundred buffers in the gaps that the AHB and SRAM nets climb, and the
 # global route did not converge (top route 7). Long nets are left to the

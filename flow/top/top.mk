@@ -99,23 +99,24 @@ $(eval $(call top_stage,global_route,$(TOP)/cts.odb $(TOP_SDC_ALL) $(TOP_LANE_CL
 $(eval $(call top_stage,route,$(TOP)/global_route.odb))
 
 # The routed repair reads each corner's parasitics of the route, extracted
-# apart, one corner a session
-$(TOP)/route.%.spef: $(TOP)/route.odb $(TOP_FLOW)/extract.tcl
-	@echo "top extract route $*"
-	@TOP_BUILD=$(abspath $(TOP)) TOP_STAGE=route TOP_CORNER=$* \
-	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) -log $(TOP)/logs/extract_route_$*.log \
-	  $(TOP_FLOW)/extract.tcl > /dev/null || { tail -20 $(TOP)/logs/extract_route_$*.log; exit 1; }
+# apart, one corner a session, and its second round those of the first
+define top_extract
+$$(TOP)/$(1).%.spef: $$(TOP)/$(1).odb $$(TOP_FLOW)/extract.tcl
+	@echo "top extract $(1) $$*"
+	@TOP_BUILD=$$(abspath $$(TOP)) TOP_STAGE=$(1) TOP_CORNER=$$* \
+	  openroad -no_init -no_splash -exit -threads $$(TOP_THREADS) -log $$(TOP)/logs/extract_$(1)_$$*.log \
+	  $$(TOP_FLOW)/extract.tcl > /dev/null || { tail -20 $$(TOP)/logs/extract_$(1)_$$*.log; exit 1; }
+endef
+$(eval $(call top_extract,route))
+$(eval $(call top_extract,eco))
 
-$(eval $(call top_stage,eco,$(TOP)/route.odb $(TOP)/route.slow.spef $(TOP)/route.fast.spef $(TOP_SDC_ALL) $(TOP_FLOW)/constrain.tcl))
-$(eval $(call top_stage,final,$(TOP)/eco.odb))
+$(eval $(call top_stage,eco,$(TOP)/route.odb $(TOP)/route.slow.spef $(TOP)/route.fast.spef $(TOP_SDC_ALL) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl))
+$(eval $(call top_stage,eco2,$(TOP)/eco.odb $(TOP)/eco.slow.spef $(TOP)/eco.fast.spef $(TOP_SDC_ALL) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/eco.tcl))
+$(eval $(call top_stage,final,$(TOP)/eco2.odb))
 
 # Parasitics of the final layout, one corner a session
 TOP_CORNERS := slow typical fast
-$(TOP)/final.%.spef: $(TOP)/final.odb $(TOP_FLOW)/extract.tcl
-	@echo "top extract final $*"
-	@TOP_BUILD=$(abspath $(TOP)) TOP_STAGE=final TOP_CORNER=$* \
-	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) -log $(TOP)/logs/extract_final_$*.log \
-	  $(TOP_FLOW)/extract.tcl > /dev/null || { tail -20 $(TOP)/logs/extract_final_$*.log; exit 1; }
+$(eval $(call top_extract,final))
 
 # KLayout finds the LEFs of its technology file relative to the DEF, so the
 # copy is written beside the DEF. The lane's and the SRAMs' own GDS are merged.
@@ -155,7 +156,7 @@ top-groute:    $(TOP)/groute.odb
 top-cts:       $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route:     $(TOP)/route.odb
-top-eco:       $(TOP)/eco.odb
+top-eco:       $(TOP)/eco2.odb
 top-final:     $(TOP)/final.odb $(foreach corner,$(TOP_CORNERS),$(TOP)/final.$(corner).spef)
 top-gds:       $(TOP)/final.gds
 
