@@ -733,6 +733,23 @@ set unplaced   {}
 set diode_nets {}
 set farthest   0
 global_route -start_incremental
+
+# A net that lost a pad cell again (remove_buffers) was left out of the
+# incremental route on a trial run, and seven short clock nets had no wires
+# after the detailed route. Every net still without wires is reconnected
+# here, which puts it on the router's list.
+set wireless 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] + [llength [$net getBTerms]] < 2 || ![llength $iterms]} continue
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  dict set diode_nets [$net getName] $net
+  incr wireless
+}
+puts "ECO $wireless nets without wires put on the route"
 foreach entry $violations {
   lassign $entry net_name pin_name
   set net   [expr {[dict exists $nets_by_name [plain $net_name]] ? [dict get $nets_by_name [plain $net_name]] : "NULL"}]
@@ -793,7 +810,7 @@ dict for {name net} $diode_nets {
 }
 global_route -end_incremental -allow_congestion
 set edge_nets [reroute_stranded_nets]
-puts "ECO [dict size $diode_nets] nets with diodes and $edge_nets nets on router box edges rerouted"
+puts "ECO [dict size $diode_nets] nets with diodes or without wires and $edge_nets nets on router box edges rerouted"
 check_placement -verbose -report_file_name $reports/${::eco_output}_diodes.placement.rpt
 detailed_route -output_drc $reports/${::eco_output}_diodes.drc.rpt -verbose 1
 check_antennas -report_file $reports/${::eco_output}_diodes.antenna.rpt
@@ -807,6 +824,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO [llength $unrouted] nets without wires: [lrange $unrouted 0 10]"
+if {[llength $unrouted]} {
+  error "ECO [llength $unrouted] nets left without wires"
+}
 
 # ============================================================================
 # Names
