@@ -473,15 +473,18 @@ proc trim_common_pad {latest target {removal 1}} {
     lappend pads [list [lsearch $delay_cells [[$inst getMaster] getName]] [$inst getName]]
     set net [[$inst findITerm A] getNet]
   }
-  set saved   0.0
-  set taken   0
-  set resized 0
+  set saved    0.0
+  set taken    0
+  set resized  0
+  set restored 0
   foreach pad [lsort -integer -index 0 $pads] {
     set inst   [$block findInst [lindex $pad 1]]
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
     set cell   [get_cells $name]
-    if {$removal} {
+    # A cell put back sits on a net that the incremental global route does not
+    # know, and taking out its neighbour then stopped the route (GRT-0013)
+    if {$removal && !$restored} {
       lassign [$inst getLocation] x y
       set loads {}
       foreach iterm [[[$inst findITerm X] getNet] getITerms] {
@@ -501,20 +504,29 @@ proc trim_common_pad {latest target {removal 1}} {
       # Too much: the cell goes back and steps down instead
       set cell [insert_buffer -buffer_cell $master -buffer_name clkdelay -load_pins $loads \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+      set restored 1
     }
     # Smaller delay cells, then plain clock buffers
     set steps [concat [lrange $delay_cells [expr {[lsearch $delay_cells $master] + 1}] end] \
       sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
-    # The master is swapped in the database: the resizer's own swap left the
-    # parasitics of the routed repair inconsistent for the padding after it
-    # (EST-0104)
+    # On the detailed routes the master is swapped in the database, since the
+    # resizer's own swap left the extracted parasitics inconsistent for the
+    # next buffer it inserted (EST-0104)
     set swapped [$block findInst [get_full_name $cell]]
     set before  [pin_arrival clk_top_root/A clk_core slow]
     foreach smaller $steps {
-      $swapped swapMaster [[ord::get_db] findMaster $smaller]
+      if {$removal} {
+        replace_cell $cell $smaller
+      } else {
+        $swapped swapMaster [[ord::get_db] findMaster $smaller]
+      }
       set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
       if {$latest - $saved - $saving < $target - 0.05} {
-        $swapped swapMaster [[ord::get_db] findMaster $master]
+        if {$removal} {
+          replace_cell $cell $master
+        } else {
+          $swapped swapMaster [[ord::get_db] findMaster $master]
+        }
         break
       }
       set master $smaller
