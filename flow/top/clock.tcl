@@ -371,11 +371,13 @@ proc in_register_tree {net} {
   return 0
 }
 
-# A clock net whose register and macro sinks spread over more than span um
-# gives its far sinks a slow edge: the builder's leaves of up to 16 sinks
-# within 60 um held for the main tree, but its gated and hclk nets of a few
-# dozen sinks came out as leaves up to 742 um across, and 164 register clock
-# pins were over 150 ps at the typical corner on top route 9 (up to 462 ps).
+# A clock net whose register and macro sinks spread over more than span um,
+# its driver counted as well, gives its far sinks a slow edge. The builder's
+# leaves of up to 16 sinks within 60 um held for the main tree, but its gated
+# and hclk nets of a few dozen sinks came out as leaves up to 742 um across,
+# and 164 register clock pins were over 150 ps at the typical corner on top
+# route 9 (up to 462 ps). On a trial run, eight capture registers of u_cal2
+# within 87 um of each other hung on a leaf buffer 443 um away, at 560 ps.
 # The sinks of such a net are split by squares of size um, and each square
 # gets a clkbuf_8 at the middle of its sinks, all on the old net, so that
 # every sink of the net passes one more buffer of the same kind. Buffers
@@ -406,9 +408,10 @@ proc split_spread_leaves {span size} {
       lassign [$iterm getAvgXY] found x y
       if {$found} { lappend sinks [list $iterm $x $y] }
     }
-    if {[llength $sinks] < 2} continue
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
+    if {![llength $sinks]} continue
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set xs [concat [lmap sink $sinks { lindex $sink 1 }] $driver_x]
+    set ys [concat [lmap sink $sinks { lindex $sink 2 }] $driver_y]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {max($width, $height) <= $span * 1000} continue

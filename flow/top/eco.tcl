@@ -100,7 +100,9 @@ set lane_insertion [read_lane_insertion $::env(TOP_LANE_CLOCK)]
 set means  [group_means]
 set target [lane_target $means]
 set latest_register [latest_register_group $means]
-set trim   [expr {max(0.0, $latest_register - $target)}]
+# The second round does not trim: its hold repair is the last, and a trim
+# after it moved the register groups under it (hold -15 ps at ff on a trial)
+set trim   [expr {$::eco_output eq "eco" ? max(0.0, $latest_register - $target) : 0.0}]
 set needs  {}
 set late   0
 dict for {group entry} $means {
@@ -159,8 +161,9 @@ puts "ECO hclk root inverter sized up: [expr {$root_over ? "yes" : "no"}]"
 repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap"
 
 # Hold at ff came out 9 to 11 ps short on the extracted routes of a trial
-# run, where the stages before had met it on estimates
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+# run, where the stages before had met it on estimates, and 15 ps short at
+# sign-off after a 30 ps margin here
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # ============================================================================
 # Placement of new and resized cells
@@ -496,7 +499,9 @@ foreach name $pad_cells {
   set inst [$block findInst $name]
   dict set pad_before $name [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] getWidth]]
 }
-trim_common_pad $latest_register $target 0
+if {$trim > 0.0} {
+  trim_common_pad $latest_register $target 0
+}
 foreach name $pad_cells {
   set inst [$block findInst $name]
   lassign [dict get $pad_before $name] old_master location old_width
