@@ -706,17 +706,26 @@ check_antennas -report_file $reports/$::eco_output.antenna.rpt
 # and lane inputs. Here each pin over a ratio gets a diode on the nearest free
 # site within the bound, a decap cell counting as free where no other site
 # is, and only the nets that took a diode are routed again.
+# {net pin diodes} of every pin over a ratio. A pin whose allowed ratio
+# already counts a diode (over the plain 400) takes one more diode for each
+# 170 of excess, at most three: a diode_2 raises the allowed side-area ratio
+# by about 174.
 proc antenna_pins {file} {
   set found   {}
   set net     ""
   set pin     ""
+  set ratio   0.0
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^Net: (\S+)} $line -> net]} {
       set pin ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
-      dict set found "$net $pin" [list $net $pin]
+    } elseif {[regexp {Partial area ratio:\s+([\d.]+)} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([\d.]+) .*VIOLATED} $line -> required] && $net ne "" && $pin ne ""} {
+      set count [expr {$required > 400.0 ? min(3, int(ceil(($ratio - $required) / 170.0))) : 1}]
+      if {![dict exists $found "$net $pin"] || [lindex [dict get $found "$net $pin"] 2] < $count} {
+        dict set found "$net $pin" [list $net $pin $count]
+      }
     }
   }
   close $channel
@@ -756,7 +765,7 @@ foreach net [$block getNets] {
 }
 puts "ECO $wireless nets without wires put on the route"
 foreach entry $violations {
-  lassign $entry net_name pin_name
+  lassign $entry net_name pin_name count
   set net   [expr {[dict exists $nets_by_name [plain $net_name]] ? [dict get $nets_by_name [plain $net_name]] : "NULL"}]
   set iterm "NULL"
   if {$net ne "NULL"} {
@@ -772,36 +781,38 @@ foreach entry $violations {
     continue
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set site [nearest_site $diode_width $pin_x $pin_y $bound 0]
-  if {$site eq ""} {
-    set site [nearest_site $diode_width $pin_x $pin_y $bound 1]
-  }
-  if {$site eq ""} {
-    lappend unplaced $pin_name
-    continue
-  }
-  lassign $site x y orient distance
-  set diode [odb::dbInst_create $block $diode_master "${::eco_output}_diode_$diodes"]
-  $diode setOrient $orient
-  $diode setLocation $x $y
-  $diode setPlacementStatus FIRM
-  [$diode findITerm DIODE] connect $net
-  set right [expr {$x + $diode_width}]
-  set kept {}
-  foreach other [dict get $occupied $y] {
-    lassign $other low high kind other_name
-    if {$kind eq "decap" && $low < $right && $high > $x} {
-      odb::dbInst_destroy [$block findInst $other_name]
-      incr evicted
-    } else {
-      lappend kept $other
+  for {set copy 0} {$copy < $count} {incr copy} {
+    set site [nearest_site $diode_width $pin_x $pin_y $bound 0]
+    if {$site eq ""} {
+      set site [nearest_site $diode_width $pin_x $pin_y $bound 1]
     }
+    if {$site eq ""} {
+      lappend unplaced $pin_name
+      break
+    }
+    lassign $site x y orient distance
+    set diode [odb::dbInst_create $block $diode_master "${::eco_output}_diode_$diodes"]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    [$diode findITerm DIODE] connect $net
+    set right [expr {$x + $diode_width}]
+    set kept {}
+    foreach other [dict get $occupied $y] {
+      lassign $other low high kind other_name
+      if {$kind eq "decap" && $low < $right && $high > $x} {
+        odb::dbInst_destroy [$block findInst $other_name]
+        incr evicted
+      } else {
+        lappend kept $other
+      }
+    }
+    dict set occupied $y $kept
+    occupy $y $x $right cell [$diode getName]
+    dict set diode_nets [$net getName] $net
+    set farthest [expr {max($farthest, $distance)}]
+    incr diodes
   }
-  dict set occupied $y $kept
-  occupy $y $x $right cell [$diode getName]
-  dict set diode_nets [$net getName] $net
-  set farthest [expr {max($farthest, $distance)}]
-  incr diodes
 }
 global_connect
 puts [format "ECO %d pins over an antenna ratio, %d diodes placed up to %.1f um from their pin" \
