@@ -104,7 +104,10 @@ set delay_cells {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
 }
 # The delay is measured at probe when one is given: a delay cell's slow edge
-# also slows the buffer that it drives, which the padded pin does not show.
+# also slows the buffer that it drives, which the padded pin does not show. A
+# cell whose own pins come over 0.6 ns of slew at the slow corner is not
+# kept: chains of the longest delay cells left 37 of their pins over the
+# 0.75 ns limit on a trial run.
 proc pad_pin {pin need clock corner {tolerance 0.03} {probe ""}} {
   global delay_cells
   set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
@@ -118,7 +121,11 @@ proc pad_pin {pin need clock corner {tolerance 0.03} {probe ""}} {
       set buffer [insert_buffer -buffer_cell $cell -buffer_name clkdelay -load_pins [get_pins $pin] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
       set added [expr {[pin_arrival $measured $clock $corner] - $before}]
-      if {$added > $need + $tolerance} {
+      set slew  0.0
+      foreach cell_pin [get_pins -of_objects $buffer] {
+        set slew [expr {max($slew, [get_property $cell_pin slew_max])}]
+      }
+      if {$added > $need + $tolerance || $slew > 0.6} {
         # remove_buffers with no instance would strip every buffer
         remove_buffers $buffer
         break
@@ -374,7 +381,7 @@ proc in_register_tree {net} {
 # A clock net whose register and macro sinks spread over more than span um,
 # its driver counted as well, gives its far sinks a slow edge. The builder's
 # leaves of up to 16 sinks within 60 um held for the main tree, but its gated
-# and hclk nets of a few dozen sinks came out as leaves up to 742 um across,
+# and hclk nets of a few dozen sinks came out as leaves up to 620 um across,
 # and 164 register clock pins were over 150 ps at the typical corner on top
 # route 9 (up to 462 ps). On a trial run, eight capture registers of u_cal2
 # within 87 um of each other hung on a leaf buffer 443 um away, at 560 ps.

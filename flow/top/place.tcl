@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
 # The AHB bridge stays in the southwest gap with its pins and its clock. Its
 # registers lie between the AHB pins on the south edge and the configuration
 # block on the spine, so the placer left some over u_lane2's footprint, and
-# the legalizer took those to the nearest free rows: nine at the mouth of the
-# channel east of u_lane2 and eight beyond u_lane3 on top route 9, up to
+# the legalizer took those to the nearest free rows: ten at the mouth of the
+# channel east of u_lane2 and seven beyond u_lane3 on top route 9, up to
 # 1.6 mm from the hclk pin (hclk port skew 3.02 ns, through a far-sink
 # buffer). Every bridge cell east of u_lane2's west edge and south of the
 # spine goes to the gap at its own height.
