@@ -760,8 +760,8 @@ on the extracted parasitics of the detailed routes, in both rounds of the
 routed repair. A gate or SRAM pin that would still come later is moved up its
 tree at the tree stage. The ungated tree has a common pad in front of its
 root; where its latest leaf comes after the lane registers on the global or
-the detailed routes, cells of that pad are taken out or made smaller, as long
-as that leaf stays within 50 ps before the lane registers.
+the detailed routes, the cells of that pad are made faster, as long as that
+leaf stays within 50 ps before the lane registers.
 Insertion delay is at most 6.0 ns from the pin to every flop and SRAM clock
 pin, and skew at most 0.8 ns over the whole domain, both read flat.
 ``hclk`` has its own tree from a pair of inverters to the bridge, the first

@@ -463,17 +463,19 @@ proc split_spread_leaves {span size} {
   return $added
 }
 
-# Takes delay cells out of the register tree's common pad, largest first,
-# while its latest register group, at latest ns, stays within 50 ps before
-# the target. The pad was sized on placement estimates at the tree stage, and
-# on the global routes of top route 9 the register leaves came up to 0.33 ns
-# after the lanes' registers. A cell's saving is measured at the root's
-# input, since a removed cell's own delay overstates it (0.39 ns against
-# 0.17 ns for a clkbuf_2 before the root), and a cell that saves too much is
-# put back and made faster instead. On the detailed routes a cell is only
-# made faster: the incremental global route stopped on a net that lost a
-# buffer there (GRT-0703). Returns the time saved in ns.
-proc trim_common_pad {latest target {removal 1}} {
+# Makes the register tree's common pad faster, largest cells first, while its
+# latest register group, at latest ns, stays within 50 ps before the target.
+# The pad was sized on placement estimates at the tree stage, and on the
+# routes of top route 9 the register leaves came up to 0.42 ns after the
+# lanes' registers. Each cell steps through the smaller delay cells and then
+# plain clock buffers, and its saving is measured at the root's input. Cells
+# are not taken out: on the global routes that stopped the router twice
+# (GRT-0013, and a crash in its net removal), and on the detailed routes once
+# (GRT-0703). With swap set, the master is swapped in the database, since on
+# the detailed routes the resizer's own swap left the extracted parasitics
+# inconsistent for the next buffer it inserted (EST-0104). Returns the time
+# saved in ns.
+proc trim_common_pad {latest target swap} {
   global delay_cells
   set block [ord::get_db_block]
   set pads  {}
@@ -483,74 +485,41 @@ proc trim_common_pad {latest target {removal 1}} {
     lappend pads [list [lsearch $delay_cells [[$inst getMaster] getName]] [$inst getName]]
     set net [[$inst findITerm A] getNet]
   }
-  set saved    0.0
-  set taken    0
-  set resized  0
-  set restored 0
+  set saved   0.0
+  set resized 0
   foreach pad [lsort -integer -index 0 $pads] {
     set inst   [$block findInst [lindex $pad 1]]
-    set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    set cell   [get_cells $name]
-    # A cell put back sits on a net that the incremental global route does not
-    # know, and taking out its neighbour then stopped the route (GRT-0013)
-    if {$removal && !$restored} {
-      lassign [$inst getLocation] x y
-      set loads {}
-      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-      set before [pin_arrival clk_top_root/A clk_core slow]
-      release_routes [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]]
-      remove_buffers $cell
-      set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
-      if {$latest - $saved - $saving >= $target - 0.05} {
-        set saved [expr {$saved + $saving}]
-        incr taken
-        continue
-      }
-      # Too much: the cell goes back and steps down instead
-      set cell [insert_buffer -buffer_cell $master -buffer_name clkdelay -load_pins $loads \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
-      set restored 1
-    }
-    # Smaller delay cells, then plain clock buffers
-    set steps [concat [lrange $delay_cells [expr {[lsearch $delay_cells $master] + 1}] end] \
+    set steps  [concat [lrange $delay_cells [expr {[lsearch $delay_cells $master] + 1}] end] \
       sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
-    # On the detailed routes the master is swapped in the database, since the
-    # resizer's own swap left the extracted parasitics inconsistent for the
-    # next buffer it inserted (EST-0104)
-    set swapped [$block findInst [get_full_name $cell]]
-    set before  [pin_arrival clk_top_root/A clk_core slow]
+    set before [pin_arrival clk_top_root/A clk_core slow]
     foreach smaller $steps {
-      if {$removal} {
-        replace_cell $cell $smaller
-      } else {
-        $swapped swapMaster [[ord::get_db] findMaster $smaller]
-      }
+      set_master $inst $smaller $swap
       set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
       if {$latest - $saved - $saving < $target - 0.05} {
-        if {$removal} {
-          replace_cell $cell $master
-        } else {
-          $swapped swapMaster [[ord::get_db] findMaster $master]
-        }
+        set_master $inst $master $swap
         break
       }
       set master $smaller
-      set resized_saving $saving
+      set kept_saving $saving
     }
-    if {[info exists resized_saving]} {
-      set saved [expr {$saved + $resized_saving}]
+    if {[info exists kept_saving]} {
+      set saved [expr {$saved + $kept_saving}]
       incr resized
-      unset resized_saving
+      unset kept_saving
     }
   }
-  puts [format "CLOCK latest register group %.3f ns, target %.3f ns: %d of %d common pad cells out, %d faster, %.3f ns saved" \
-    $latest $target $taken [llength $pads] $resized $saved]
+  puts [format "CLOCK latest register group %.3f ns, target %.3f ns: %d of %d common pad cells faster, %.3f ns saved" \
+    $latest $target $resized [llength $pads] $saved]
   return $saved
+}
+
+proc set_master {inst master swap} {
+  if {$swap} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    replace_cell [get_cells [$inst getName]] $master
+  }
 }
 
 # Latest register group of the means

@@ -75,7 +75,7 @@ set target [lane_target $means]
 # padding below is, and taken off the register groups' routed means
 global_route -start_incremental
 estimate_parasitics -placement
-set means  [after_pad_trim $means [trim_common_pad [latest_register_group $means] $target]]
+set means  [after_pad_trim $means [trim_common_pad [latest_register_group $means] $target 0]]
 set means  [raise_late_groups $means $target 0.1]
 
 # On the global routes of the run before, the lanes were the earliest groups
