@@ -469,13 +469,13 @@ proc split_spread_leaves {span size} {
 # routes of top route 9 the register leaves came up to 0.42 ns after the
 # lanes' registers. Each cell steps through the smaller delay cells and then
 # plain clock buffers, and its saving is measured at the root's input. Cells
-# are not taken out: on the global routes that stopped the router twice
-# (GRT-0013, and a crash in its net removal), and on the detailed routes once
-# (GRT-0703). With swap set, the master is swapped in the database, since on
-# the detailed routes the resizer's own swap left the extracted parasitics
-# inconsistent for the next buffer it inserted (EST-0104). Returns the time
+# are not taken out: that stopped the global router twice (GRT-0013, and a
+# crash in its net removal) and the routed repair once (GRT-0703). The master
+# is swapped in the database, and after every other edit of the stage, since
+# a swap by the resizer or in the database left the parasitics inconsistent
+# for the next buffer that the resizer inserted (EST-0104). Returns the time
 # saved in ns.
-proc trim_common_pad {latest target swap} {
+proc trim_common_pad {latest target} {
   global delay_cells
   set block [ord::get_db_block]
   set pads  {}
@@ -494,10 +494,10 @@ proc trim_common_pad {latest target swap} {
       sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
     set before [pin_arrival clk_top_root/A clk_core slow]
     foreach smaller $steps {
-      set_master $inst $smaller $swap
+      $inst swapMaster [[ord::get_db] findMaster $smaller]
       set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
       if {$latest - $saved - $saving < $target - 0.05} {
-        set_master $inst $master $swap
+        $inst swapMaster [[ord::get_db] findMaster $master]
         break
       }
       set master $smaller
@@ -514,14 +514,6 @@ proc trim_common_pad {latest target swap} {
   return $saved
 }
 
-proc set_master {inst master swap} {
-  if {$swap} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  } else {
-    replace_cell [get_cells [$inst getName]] $master
-  }
-}
-
 # Latest register group of the means
 proc latest_register_group {means} {
   set latest 0.0
@@ -531,16 +523,6 @@ proc latest_register_group {means} {
     }
   }
   return $latest
-}
-
-# The means with the register groups moved earlier by saved ns
-proc after_pad_trim {means saved} {
-  dict for {group entry} $means {
-    if {[string match net:* $group]} {
-      dict set means $group [list [lindex $entry 0] [expr {[lindex $entry 1] - $saved}]]
-    }
-  }
-  return $means
 }
 
 # Gates and SRAM pins later than the target by more than margin ns move one

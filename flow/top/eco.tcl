@@ -500,7 +500,7 @@ foreach name $pad_cells {
   dict set pad_before $name [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] getWidth]]
 }
 if {$trim > 0.0} {
-  trim_common_pad $latest_register $target 1
+  trim_common_pad $latest_register $target
 }
 foreach name $pad_cells {
   set inst [$block findInst $name]

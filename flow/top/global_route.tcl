@@ -71,11 +71,13 @@ report_insertion clk_core $reports/global_route_first.clock.txt
 # routes yet.
 set means  [group_means]
 set target [lane_target $means]
-# The common pad's saving is measured on placement estimates, as the
-# padding below is, and taken off the register groups' routed means
+# The register tree's common pad is made faster in the routed repair (eco.tcl)
+# where its latest group comes after the lanes, since a swap here left the
+# parasitics inconsistent for the padding after it (EST-0104). Its groups are
+# padded that much later here, and they do not count as late below.
+set trim   [expr {max(0.0, [latest_register_group $means] - $target)}]
 global_route -start_incremental
 estimate_parasitics -placement
-set means  [after_pad_trim $means [trim_common_pad [latest_register_group $means] $target 0]]
 set means  [raise_late_groups $means $target 0.1]
 
 # On the global routes of the run before, the lanes were the earliest groups
@@ -85,7 +87,7 @@ set means  [raise_late_groups $means $target 0.1]
 # latest registers stay within the insertion limit.
 set latest 0.0
 dict for {group entry} $means {
-  if {![string match pin:u_lane* $group]} {
+  if {![string match pin:u_lane* $group] && ![string match net:* $group]} {
     set latest [expr {max($latest, [lindex $entry 1])}]
   }
 }
@@ -110,10 +112,11 @@ if {$target - $lane_latest > 0.03} {
 dict for {group entry} $means {
   lassign $entry pad mean
   if {[string match pin:u_lane* $group]} continue
-  if {$mean > $target + 0.03} {
-    puts [format "CLOCK %s at %.3f ns is after the target %.3f ns on the global routes" $group $mean $target]
-  } elseif {$pad ne "" && $target - $mean > 0.03} {
-    dict set needs $pad [expr {$target - $mean}]
+  set goal [expr {[string match net:* $group] ? $target + $trim : $target}]
+  if {$mean > $goal + 0.03} {
+    puts [format "CLOCK %s at %.3f ns is after the target %.3f ns on the global routes" $group $mean $goal]
+  } elseif {$pad ne "" && $goal - $mean > 0.03} {
+    dict set needs $pad [expr {$goal - $mean}]
   }
 }
 set count [pad_groups $needs clk_core slow]
@@ -162,35 +165,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO $strays stray gates moved"
-
-# scan_in[5] enters at the channel's south mouth, but in top route 1 its
-# buffers stood in the southwest gap, and the net to the spine ran 0.73 pF at
-# 3.7 ns. Buffers of that chain below the spine go to the two mouths of the
-# channel, the first half to the south one and the rest to the north one.
-set spine_low [[[$block findInst u_lane2] getBBox] yMax]
-set mouth_x   [expr {([[[$block findInst u_lane2] getBBox] xMax] + [[[$block findInst u_lane3] getBBox] xMin]) / 2}]
-set net   [[$block findBTerm {scan_in[5]}] getNet]
-set chain {}
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} break
-  set inst [[lindex $loads 0] getInst]
-  if {![[$inst getMaster] isCore] || [lindex [$inst getLocation] 1] > $spine_low || [$inst findITerm X] eq "NULL"} break
-  lappend chain $inst
-  set net [[$inst findITerm X] getNet]
-}
-set half [expr {([llength $chain] + 1) / 2}]
-foreach inst $chain index [lsearch -all $chain *] {
-  if {$index < $half} {
-    $inst setLocation $mouth_x [expr {20000 + 3000 * $index}]
-  } else {
-    $inst setLocation $mouth_x [expr {$spine_low + 10000 + 3000 * ($index - $half)}]
-  }
-}
-puts "ECO scan_in\[5\]: [llength $chain] buffers moved to the channel mouths"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1500 1000}
