@@ -119,7 +119,9 @@ dict for {group entry} $means {
     dict set needs $pad [expr {$goal - $mean}]
   }
 }
+set ::pad_checks 0
 set count [pad_groups $needs clk_core slow]
+set ::pad_checks 1
 puts [format "CLOCK %d delay cells in %d groups to %.3f ns on the global routes" $count [dict size $needs] $target]
 
 # ============================================================================
