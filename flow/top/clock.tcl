@@ -122,10 +122,8 @@ proc pad_pin {pin need clock corner {tolerance 0.03} {probe ""}} {
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
       set added [expr {[pin_arrival $measured $clock $corner] - $before}]
       set slew  0.0
-      if {$::pad_checks} {
-        foreach cell_pin [get_pins -of_objects $buffer] {
-          set slew [expr {max($slew, [get_property $cell_pin slew_max])}]
-        }
+      foreach cell_pin [get_pins -of_objects $buffer] {
+        set slew [expr {max($slew, [get_property $cell_pin slew_max])}]
       }
       if {$added > $need + $tolerance || $slew > 0.6} {
         # remove_buffers with no instance would strip every buffer
@@ -337,12 +335,6 @@ proc separate_registers {pad clock corner} {
   return [list "[get_full_name $buffer]/A" [expr {[pin_arrival $probe $clock $corner] - $before}]]
 }
 
-# The slew check of pad_pin and the separation of mixed groups are left out
-# while the global route is incremental: with them, the padding stopped
-# there on inconsistent parasitics (EST-0104), while the tree stage and the
-# routed repair ran them clean
-set ::pad_checks 1
-
 # Pads every pin of needs, a dict of pad pin and the delay it needs. A pad can
 # stand below another, as a far sinks' buffer below its leaf's buffer, so the
 # pads are taken from the earliest down, and each need is cut by whatever the
@@ -351,7 +343,7 @@ proc pad_groups {needs clock corner} {
   set order {}
   set mixed 0
   dict for {pad need} $needs {
-    if {$::pad_checks && [mixed_pad $pad]} {
+    if {[mixed_pad $pad]} {
       lassign [separate_registers $pad $clock $corner] pad added
       set need [expr {$need - $added}]
       incr mixed

@@ -79,6 +79,10 @@ set trim   [expr {max(0.0, [latest_register_group $means] - $target)}]
 global_route -start_incremental
 estimate_parasitics -placement
 set means  [raise_late_groups $means $target 0.1]
+# The moves are made in the database, outside the resizer, which then found
+# the parasitics inconsistent on its next buffer (EST-0104) until they were
+# estimated again, as the tree stage does after its own moves
+estimate_parasitics -placement
 
 # On the global routes of the run before, the lanes were the earliest groups
 # (4.92 to 4.96 ns) and the top's groups came up to 0.63 ns after them, the
@@ -119,9 +123,7 @@ dict for {group entry} $means {
     dict set needs $pad [expr {$goal - $mean}]
   }
 }
-set ::pad_checks 0
 set count [pad_groups $needs clk_core slow]
-set ::pad_checks 1
 puts [format "CLOCK %d delay cells in %d groups to %.3f ns on the global routes" $count [dict size $needs] $target]
 
 # ============================================================================
