@@ -85,7 +85,6 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.15
-global_route -start_incremental
 
 # ============================================================================
 # Clock balance
@@ -135,6 +134,27 @@ dict for {group entry} $hclk_means {
 set count [pad_groups $needs hclk slow]
 puts [format "CLOCK hclk: %d delay cells to its latest group at %.3f ns on the routes" $count $hclk_latest]
 report_insertion clk_core $reports/${::eco_output}.clock.txt
+
+# The padding is done before the incremental route starts: a pad cell taken
+# out again while it ran left its net unknown to the router, and five to
+# seven short clock nets had no wires after the detailed route on trial runs.
+# Every net that the padding changed is reconnected once it runs, which puts
+# it on the router's list.
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ![llength [$net getITerms]]} continue
+  set name [$net getName]
+  if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} continue
+  lappend changed_nets $net
+}
+release_routes $changed_nets
+global_route -start_incremental
+foreach net $changed_nets {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "ECO [llength $changed_nets] nets changed by the clock balance put on the route"
 
 # Margins are kept for the difference between the estimates that the
 # repair puts on its new nets and their extracted values. With 20%, twice
