@@ -76,6 +76,30 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
+# A net without wires that the incremental route does not know is moved to a
+# new net, which the router takes up like any new net. The old one is left
+# empty, and the final stage takes it out.
+set emptied {}
+proc renew_net {net} {
+  global emptied
+  set block [ord::get_db_block]
+  set name  [$net getName]
+  set index 0
+  while {[$block findNet "${name}_r$index"] ne "NULL"} { incr index }
+  set fresh [odb::dbNet_create $block "${name}_r$index"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  lappend emptied $net
+  return $fresh
+}
 set connections {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -138,8 +162,8 @@ report_insertion clk_core $reports/${::eco_output}.clock.txt
 # The padding is done before the incremental route starts: a pad cell taken
 # out again while it ran left its net unknown to the router, and five to
 # seven short clock nets had no wires after the detailed route on trial runs.
-# Every net that the padding changed is reconnected once it runs, which puts
-# it on the router's list.
+# Reconnected once it ran, 36 of 140 changed nets still had none, so every
+# net that the padding changed moves to a new net.
 set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || ![llength [$net getITerms]]} continue
@@ -150,11 +174,9 @@ foreach net [$block getNets] {
 release_routes $changed_nets
 global_route -start_incremental
 foreach net $changed_nets {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
+  renew_net $net
 }
-puts "ECO [llength $changed_nets] nets changed by the clock balance put on the route"
+puts "ECO [llength $changed_nets] nets changed by the clock balance moved to new nets"
 
 # Margins are kept for the difference between the estimates that the
 # repair puts on its new nets and their extracted values. With 20%, twice
@@ -768,22 +790,18 @@ set diode_nets {}
 set farthest   0
 global_route -start_incremental
 
-# A net that lost a pad cell again (remove_buffers) was left out of the
-# incremental route on a trial run, and seven short clock nets had no wires
-# after the detailed route. Every net still without wires is reconnected
-# here, which puts it on the router's list.
+# Every net still without wires moves to a new net here, which puts it on the
+# router's list
 set wireless 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   set iterms [$net getITerms]
   if {[llength $iterms] + [llength [$net getBTerms]] < 2 || ![llength $iterms]} continue
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  dict set diode_nets [$net getName] $net
+  set fresh [renew_net $net]
+  dict set diode_nets [$fresh getName] $fresh
   incr wireless
 }
-puts "ECO $wireless nets without wires put on the route"
+puts "ECO $wireless nets without wires moved to new nets"
 foreach entry $violations {
   lassign $entry net_name pin_name count
   set net   [expr {[dict exists $nets_by_name [plain $net_name]] ? [dict get $nets_by_name [plain $net_name]] : "NULL"}]

@@ -13,6 +13,16 @@ set reports $::env(TOP_BUILD)/reports
 # net. Timing is read flat on the final parasitics, by make signoff-timing.
 check_antennas -report_file $reports/final.antenna.rpt
 
+# Nets that the routed repair emptied
+set emptied 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "FINAL $emptied empty nets taken out"
+
 # ============================================================================
 # Fill
 # ============================================================================
