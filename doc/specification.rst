@@ -760,10 +760,10 @@ on the extracted parasitics of the detailed routes, in both rounds of the
 routed repair. A gate or SRAM pin that would still come later is moved up its
 tree at the tree stage. The ungated tree has a common pad in front of its
 root. Where its latest leaf comes after the lane registers on the detailed
-routes, the first round of the routed repair makes the cells of that pad
-faster at its end, as long as that leaf stays within 50 ps before the lane
-registers, and the register groups are padded that much later before it, on
-the global routes as on the detailed ones.
+routes, the first round of the routed repair takes cells of that pad out
+before it pads the other groups, as long as that leaf stays within 50 ps
+before the lane registers. On the global routes the register groups are
+padded that much later.
 Insertion delay is at most 6.0 ns from the pin to every flop and SRAM clock
 pin, and skew at most 0.8 ns over the whole domain, both read flat.
 ``hclk`` has its own tree from a pair of inverters to the bridge, the first

@@ -113,30 +113,76 @@ set_global_routing_layer_adjustment met3-met5 0.15
 # ============================================================================
 # Clock balance
 # ============================================================================
+# Takes cells out of the register tree's common pad, largest first, while its
+# latest register group, at latest ns, stays within 50 ps before the target.
+# The pad was sized on placement estimates at the tree stage, and on the
+# routes of top route 9 the register leaves came up to 0.42 ns after the
+# lanes' registers. A cell's saving is measured at the root's input, and a
+# cell that saves too much is put back. This runs before the routed repair's
+# incremental route starts: taken out while it ran, a cell stopped the router
+# (GRT-0013, GRT-0703, and a crash in its net removal). Cells are not swapped
+# for faster ones, since after a swap the resizer found the parasitics
+# inconsistent on its next buffer (EST-0104). Returns the time saved in ns.
+proc cut_common_pad {latest target} {
+  global delay_cells
+  set block [ord::get_db_block]
+  set pads  {}
+  set net   [[[$block findInst clk_top_root] findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clkdelay* [[$driver getInst] getName]]} {
+    set inst [$driver getInst]
+    lappend pads [list [lsearch $delay_cells [[$inst getMaster] getName]] [$inst getName]]
+    set net [[$inst findITerm A] getNet]
+  }
+  set saved 0.0
+  set taken 0
+  foreach pad [lsort -integer -index 0 $pads] {
+    set inst   [$block findInst [lindex $pad 1]]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set before [pin_arrival clk_top_root/A clk_core slow]
+    remove_buffers [get_cells [$inst getName]]
+    set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
+    if {$latest - $saved - $saving < $target - 0.05} {
+      insert_buffer -buffer_cell $master -buffer_name clkdelay -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    } else {
+      set saved [expr {$saved + $saving}]
+      incr taken
+    }
+  }
+  puts [format "CLOCK latest register group %.3f ns, target %.3f ns: %d of %d common pad cells out, %.3f ns saved" \
+    $latest $target $taken [llength $pads] $saved]
+  return $saved
+}
+
 # The groups were balanced on placement estimates and again on the global
-# routes. Here they are measured on the extracted routes, and every group more
-# than 50 ps before the lanes' registers is padded. Where the register tree's
-# latest group comes after the lanes, its common pad is made faster at the end
-# of the stage, so the register groups are padded that much later here. A
-# group after the target is reported and left.
+# routes. Here they are measured on the extracted routes. In the first round
+# the register tree's common pad loses cells where its latest group comes
+# after the lanes' registers, and then every group more than 50 ps before
+# them is padded. A group after them is reported and left.
 set lane_insertion [read_lane_insertion $::env(TOP_LANE_CLOCK)]
 set means  [group_means]
 set target [lane_target $means]
-set latest_register [latest_register_group $means]
-# The second round does not trim: its hold repair is the last, and a trim
-# after it moved the register groups under it (hold -15 ps at ff on a trial)
-set trim   [expr {$::eco_output eq "eco" ? max(0.0, $latest_register - $target) : 0.0}]
+if {$::eco_output eq "eco"} {
+  cut_common_pad [latest_register_group $means] $target
+  set means [group_means]
+}
 set needs  {}
 set late   0
 dict for {group entry} $means {
   lassign $entry pad mean
   if {[string match pin:u_lane* $group]} continue
-  set goal [expr {[string match net:* $group] ? $target + $trim : $target}]
-  if {$mean > $goal + 0.05} {
-    puts [format "CLOCK %s at %.3f ns is after the target %.3f ns on the routes" $group $mean $goal]
+  if {$mean > $target + 0.05} {
+    puts [format "CLOCK %s at %.3f ns is after the target %.3f ns on the routes" $group $mean $target]
     incr late
-  } elseif {$pad ne "" && $goal - $mean > 0.05} {
-    dict set needs $pad [expr {$goal - $mean}]
+  } elseif {$pad ne "" && $target - $mean > 0.05} {
+    dict set needs $pad [expr {$target - $mean}]
   }
 }
 set count [pad_groups $needs clk_core slow]
@@ -529,61 +575,6 @@ if {[llength $rejected]} {
   remove_buffers {*}$buffers
 }
 
-# The common pad's swap comes last, since after a swap the resizer found the
-# routed parasitics inconsistent (EST-0104) on its next buffer. The swapped
-# cell goes on the nearest free site to its old centre.
-set pad_cells  {}
-foreach name [lmap cell [get_cells clkdelay*] {get_full_name $cell}] {
-  if {[dict exists $masters $name]} { lappend pad_cells $name }
-}
-set pad_before [dict create]
-foreach name $pad_cells {
-  set inst [$block findInst $name]
-  dict set pad_before $name [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] getWidth]]
-}
-if {$trim > 0.0} {
-  trim_common_pad $latest_register $target
-}
-foreach name $pad_cells {
-  set inst [$block findInst $name]
-  lassign [dict get $pad_before $name] old_master location old_width
-  if {[[$inst getMaster] getName] eq $old_master} continue
-  lassign $location x y
-  set kept {}
-  foreach other [dict get $occupied $y] {
-    if {[lindex $other 3] ne $name} { lappend kept $other }
-  }
-  dict set occupied $y $kept
-  set width [[$inst getMaster] getWidth]
-  set site  [nearest_site $width [expr {$x + ($old_width - $width) / 2}] $y $bound 0]
-  if {$site eq ""} {
-    set site [nearest_site $width [expr {$x + ($old_width - $width) / 2}] $y $bound 1]
-  }
-  if {$site eq ""} {
-    $inst swapMaster [[ord::get_db] findMaster $old_master]
-    occupy $y $x [expr {$x + $old_width}] cell $name
-    puts "CLOCK common pad cell $name kept as $old_master: no site"
-    continue
-  }
-  lassign $site x y orient distance
-  $inst setPlacementStatus PLACED
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus [dict get $statuses $name]
-  set kept {}
-  foreach other [dict get $occupied $y] {
-    lassign $other low high kind other_name
-    if {$kind eq "decap" && $low < $x + $width && $high > $x} {
-      odb::dbInst_destroy [$block findInst $other_name]
-      incr evicted
-    } else {
-      lappend kept $other
-    }
-  }
-  dict set occupied $y $kept
-  occupy $y $x [expr {$x + $width}] cell $name
-  dict set placed $name 1
-}
 report_top_timing ${::eco_output}_repaired
 report_check_types -max_slew -max_capacitance -violators > $reports/${::eco_output}_repaired.electrical.rpt
 
