@@ -41,6 +41,9 @@ reach the stage that gives the figure.
    top route 7             top    global route      +0.148      0.00      +0.094    1,129     -      -            top_routes_5_to_9.rst
    top route 8             top    final             -0.318      -0.52     +0.056    132       5      -            top_routes_5_to_9.rst
    top route 9             top    final             -0.247      -0.25     +0.034    49        0      281,431      top_routes_5_to_9.rst
+   top trial 12            top    routed repair     -           -         -         51        0      -            top_route10.rst
+   top trial 13            top    routed repair     -           -         -         73        -      -            top_route10.rst
+   top trial 14            top    final             +0.178      0.00      -0.015    73        -      -            top_route10.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -66,4 +69,7 @@ Top routes 5 to 7 give the slack of their clock tree stage on placement
 estimates, and the overflow of a five-iteration global route on that stage's
 database; their full global routes were stopped unconverged. Top routes 8 and 9 are
 timed flat like top route 4; its overflow is that of its first full global
-route, and its DRC count the detailed router's after the ECO stage.
+route, and its DRC count the detailed router's after the ECO stage. Top
+trials 12 to 14 were built outside make from route 9's netlist: trials 12 and
+13 stopped in the routed repair, and trial 14's slack and hold are from a
+sign-off run of the antenna, slack, clock and electrical checks only.

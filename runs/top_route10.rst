@@ -1,0 +1,94 @@
+=================================================
+Top route 10: pins, bridge, clock balance, diodes
+=================================================
+
+Top route 9 was open on one setup path (-0.211 ns at ss), on ``hclk`` port
+skew (3.02 ns, one bridge register at the channel's south mouth), on
+``clk_core`` port skew (0.81 ns), on clock-pin slew at tt (164 pins, up to
+462 ps), on slew at ss (161 pins) and on antennas (985 nets). Flat, its
+``clk_core`` insertion was 6.252 ns and its skew 1.219 ns at ss. Route 10
+takes each class at its cause. Three trial runs (12 to 14) were built outside
+make from route 9's netlist to try the changes; route 10 itself was built by
+make at eight threads from the commit named in the README.
+
+1 Causes and fixes
+==================
+
+**Bridge registers at the channel mouths.** The bridge's output registers
+lie between the AHB pins on the south edge and the read multiplexer on the
+spine. Global placement left them over ``u_lane2``'s footprint, and the
+legalizer took them to the nearest free rows: ten at the mouth of the
+channel east of ``u_lane2`` and seven beyond ``u_lane3``. A placement probe on
+route 9's inputs found 199 cells inside a macro or hard blockage after global
+placement, 25 of them bridge cells. Every bridge cell east of ``u_lane2``'s
+west edge and south of the spine is now moved into the southwest gap at its
+own height before legalization (26 cells on the trials). ``hclk``'s groups
+came within 2.15 to 2.31 ns at the tree stage (route 9: 3.13 to 3.26 ns).
+
+**Test and reset pins at the channel mouth.** The lanes' scan, test and reset
+pins face the spine, but the top's were at the south mouth of the channel
+between the south lanes. Their nets ran 700 um and more, some along the strip
+under the lanes on met1 (``scan_in[11]``: 688 um of met1), and 62 of route 9's
+161 slew violations were on them or on their port buffers' nets.
+``buffer_ports`` skips ``scan_en`` and ``test_mode``, which are under case
+analysis, so ``scan_en`` drove bridge registers directly at 2.03 ns of slew.
+The pins moved to the east edge across the spine, and both inputs get a
+``buf_8`` at their pin.
+
+**Clock-pin slew.** The tree builder kept its 16-sink, 60 um leaves on the
+main tree, but below the gates and on ``hclk`` it made leaves up to 620 um
+across. Such nets are now split by 80 um squares of sinks, at most 16 sinks a
+``clkbuf_8``, and the driver's own position counts in the spread: trial 14
+left eight ``u_cal2`` capture registers within 87 um on a leaf buffer 443 um
+away, at 560 ps at tt. Splitting the ungated register tree as well (trial 12)
+put its split groups up to 0.83 ns after the target on the global routes, so
+the register tree is left to the builder.
+
+**Balance on the routes.** The register tree's common pad was sized on
+placement estimates, and on the routes its leaves came up to 0.42 ns after
+the lanes' registers. The global-route stage now makes the pad faster or
+takes cells out, measured at the root's input, and moves late gates and SRAM
+pins one buffer up; the ECO stage pads every group on the extracted routes,
+and its first round makes the pad faster at the end. A group whose buffer
+also drives clock buffers below gets a buffer of its own before it is padded:
+padded at that buffer's input on trial 14, its delay reached the leaves
+below, which came to 6.04 ns against the 5.56 ns they were padded to.
+
+**Long nets and antennas.** The ECO stage runs twice, the second round on
+the first one's extracted parasitics, and each round ends with a diode round:
+every pin over a ratio gets a diode on the nearest free site within 50 um,
+decap cells counting as free, and only those nets are routed again. On
+trial 12 the first round placed 1,026 diodes up to 18.3 um from their pins and
+the count fell from 984 nets to 208; trial 14 ended with 74.
+
+2 Trial runs
+============
+
+Each trial failed somewhere, and each failure changed the flow:
+
+.. table:: Trial failures and the change that followed
+
+   =====  ==============================================  ==============================================
+   Trial  What happened                                   Change
+   =====  ==============================================  ==============================================
+   12     split register groups 0.83 ns late on the        the register tree is not split
+          global routes
+   12     second round stopped: the incremental route's    no congestion report in the ECO stage
+          report took a garbled file name (ODB-0269)
+   13     routed ECO stopped on a buffer taken out of      on the detailed routes the pad is only made
+          the common pad (GRT-0703)                        faster
+   13     the resizer's swap left the extracted            the swap is made in the database, last, and
+          parasitics inconsistent for the next padding     the register groups are padded ahead of it
+          buffer (EST-0104)
+   14     seven pad nets without wires after the ECO's     the diode round reconnects every net without
+          detailed route                                   wires, and the stage stops on any left
+   14     hold -15 ps at ff; the second round had          only the first round trims; hold margin
+          trimmed the pad after its own hold repair        0.05 ns
+   10     global route stopped (GRT-0013) taking out a     no cell is taken out after one was put back
+          pad cell next to one put back
+   =====  ==============================================  ==============================================
+
+A sign-off preview of trial 14 (``--only antenna,slack,clocks,electrical``)
+gave setup +0.178 ns at ss, hold -0.015 ns at ff on 47 endpoints, 51 clock
+pins over 150 ps at tt, 165 slew pins at ss (worst ``u_cal2.u_macro/din0[3]``
+at 4.425 ns) and 74 antenna nets.

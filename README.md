@@ -105,6 +105,17 @@ Closed:
 
 Open:
 
+* top route 10, built by make from commit `b44f8e3`, is in progress; its
+  flow moves the core test and reset pins east across the spine and stray
+  AHB bridge cells into the southwest gap, splits spread clock nets below the
+  gates and on `hclk`, balances the clock again on the extracted routes with
+  the common pad cut where the register tree comes late, and runs the routed
+  repair twice, each round ending with antenna diodes on the nearest free
+  sites (`runs/top_route10.rst`; review rows C1 to C16 in
+  `doc/design_review.rst`). Trial 14 of that flow, previewed with sign-off's
+  antenna, slack, clock and electrical checks only, had setup +0.178 ns, hold
+  -0.015 ns at ff, 51 clock pins over 150 ps at tt, 165 slew pins at ss and
+  74 antenna nets; the figures below are still route 9's;
 * the top is not signed off. Top route 9, built by make from the committed
   files on the rebuilt lane, gives `SIGNOFF OPEN dpf_top`, 26 checks pass,
   routing, DRC and LVS among them;
