@@ -92,3 +92,57 @@ A sign-off preview of trial 14 (``--only antenna,slack,clocks,electrical``)
 gave setup +0.178 ns at ss, hold -0.015 ns at ff on 47 endpoints, 51 clock
 pins over 150 ps at tt, 165 slew pins at ss (worst ``u_cal2.u_macro/din0[3]``
 at 4.425 ns) and 74 antenna nets.
+
+3 Route 10
+==========
+
+Route 10 was built by make at eight threads from commit ``b44f8e3`` on the
+rebuilt lane: place 485 s, clock tree 236 s, global route 751 s, detailed
+route 1,436 s, routed repair 819 s and 679 s. Its first global route ended
+with an overflow of 71 (route 9: 49), and both routed repair rounds ended
+with no detailed-route violation. In the first round the common pad lost
+four of its five ``clkbuf_2`` cells (0.671 ns) and 63 delay cells went into
+96 groups; the second added one. The diode rounds took the nets over a ratio
+from 196 to 64 (396 diodes) and from 78 to 32 (173 diodes).
+
+.. table:: Route 9 and route 10, sign-off and flat timing
+
+   ===============================  ===================  ===================
+   Figure                           Route 9              Route 10
+   ===============================  ===================  ===================
+   setup at ss, sign-off            -0.211 ns            +0.222 ns
+   hold at ff, sign-off             +0.015 ns            -0.036 ns, 1 path
+   hclk port skew at ss             3.023 ns             passes
+   clk_core port skew at ss         0.809 ns             0.790 ns
+   clock pins over 150 ps at tt     164, up to 461.8 ps  29, up to 155.8 ps
+   slew pins over 0.75 ns at ss     161                  143
+   antenna nets                     985                  32
+   flat clk_core insertion at ss    6.252 ns             6.203 ns
+   flat clk_core skew at ss         1.219 ns             1.437 ns
+   flat hclk insertion at ss        7.433 ns             2.848 ns
+   ===============================  ===================  ===================
+
+The sign-off figures are from the whole sign-off run of route 10, recorded
+in ``runs/signoff.csv``: ``SIGNOFF OPEN dpf_top``, 26 checks passing, routing,
+DRC and LVS among them, with antenna, slack, clocks and electrical open. The flat figures are from ``make
+signoff-timing`` (``runs/top_route10_flat_summary.txt``,
+``runs/top_route10_clock.txt``, ``runs/top_route10_paths.txt``).
+
+The one hold miss launches from ``u_rx3.lane_data[86]``, whose group under
+``u_rx3``'s data gate stayed about 0.7 ns early, into the scan input of
+``u_vertex_bcast.vtx_data_east[35]``. The early groups (``u_rx3``'s and
+``u_config``'s setting gates) and the late ones (``u_cal2``'s port 0 capture
+registers, ``u_config.cal_wdata``) set the flat skew. After both rounds of
+the routed balance those gates stood 0.45 to 0.7 ns before its target on its
+own estimates (``u_config``'s setting gates at 4.56 to 4.60 ns against
+5.27 ns); why their pads were refused was not traced, and the 0.6 ns slew
+check on new delay cells is the likely cause. The 143 slew
+pins at ss are long nets whose buffers found no free site within 50 um
+(18 to 20 a round).
+
+The other scripts of ``make signoff`` pass on route 10: the four-state reset
+simulation of the RTL and of route 10's netlist, the scan shift through all
+32 chains (shortest 97, longest 607 flops on the top), hold buffers (2.37%),
+utilization (45.0%), channels (33.12 um) and IR drop (1.594% at a
+pessimistic 433.2 mW). Not run on route 10: the hand-off views (``make
+handoff``) and the release.
