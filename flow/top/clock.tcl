@@ -105,9 +105,11 @@ set delay_cells {
 }
 # The delay is measured at probe when one is given: a delay cell's slow edge
 # also slows the buffer that it drives, which the padded pin does not show. A
-# cell whose own pins come over 0.6 ns of slew at the slow corner is not
-# kept: chains of the longest delay cells left 37 of their pins over the
-# 0.75 ns limit on a trial run.
+# cell whose output comes over 0.6 ns of slew at the slow corner is not kept:
+# chains of the longest delay cells left 37 of their pins over the 0.75 ns
+# limit on a trial run. Its input is not checked, since that is the slew of
+# the net it is put on: on route 10 the sparse tree reached u_config's
+# setting gates at 0.84 ns, and every pad there was refused.
 proc pad_pin {pin need clock corner {tolerance 0.03} {probe ""}} {
   global delay_cells
   set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
@@ -122,7 +124,7 @@ proc pad_pin {pin need clock corner {tolerance 0.03} {probe ""}} {
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
       set added [expr {[pin_arrival $measured $clock $corner] - $before}]
       set slew  0.0
-      foreach cell_pin [get_pins -of_objects $buffer] {
+      foreach cell_pin [get_pins -of_objects $buffer -filter "direction == output"] {
         set slew [expr {max($slew, [get_property $cell_pin slew_max])}]
       }
       if {$added > $need + $tolerance || $slew > 0.6} {
@@ -461,57 +463,6 @@ proc split_spread_leaves {span size} {
   }
   puts "CLOCK $split nets over $span um split by $size um squares, $added buffers"
   return $added
-}
-
-# Makes the register tree's common pad faster, largest cells first, while its
-# latest register group, at latest ns, stays within 50 ps before the target.
-# The pad was sized on placement estimates at the tree stage, and on the
-# routes of top route 9 the register leaves came up to 0.42 ns after the
-# lanes' registers. Each cell steps through the smaller delay cells and then
-# plain clock buffers, and its saving is measured at the root's input. Cells
-# are not taken out: that stopped the global router twice (GRT-0013, and a
-# crash in its net removal) and the routed repair once (GRT-0703). The master
-# is swapped in the database, and after every other edit of the stage, since
-# a swap by the resizer or in the database left the parasitics inconsistent
-# for the next buffer that the resizer inserted (EST-0104). Returns the time
-# saved in ns.
-proc trim_common_pad {latest target} {
-  global delay_cells
-  set block [ord::get_db_block]
-  set pads  {}
-  set net   [[[$block findInst clk_top_root] findITerm A] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clkdelay* [[$driver getInst] getName]]} {
-    set inst [$driver getInst]
-    lappend pads [list [lsearch $delay_cells [[$inst getMaster] getName]] [$inst getName]]
-    set net [[$inst findITerm A] getNet]
-  }
-  set saved   0.0
-  set resized 0
-  foreach pad [lsort -integer -index 0 $pads] {
-    set inst   [$block findInst [lindex $pad 1]]
-    set master [[$inst getMaster] getName]
-    set steps  [concat [lrange $delay_cells [expr {[lsearch $delay_cells $master] + 1}] end] \
-      sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
-    set before [pin_arrival clk_top_root/A clk_core slow]
-    foreach smaller $steps {
-      $inst swapMaster [[ord::get_db] findMaster $smaller]
-      set saving [expr {$before - [pin_arrival clk_top_root/A clk_core slow]}]
-      if {$latest - $saved - $saving < $target - 0.05} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        break
-      }
-      set master $smaller
-      set kept_saving $saving
-    }
-    if {[info exists kept_saving]} {
-      set saved [expr {$saved + $kept_saving}]
-      incr resized
-      unset kept_saving
-    }
-  }
-  puts [format "CLOCK latest register group %.3f ns, target %.3f ns: %d of %d common pad cells faster, %.3f ns saved" \
-    $latest $target $resized [llength $pads] $saved]
-  return $saved
 }
 
 # Latest register group of the means

@@ -71,10 +71,10 @@ report_insertion clk_core $reports/global_route_first.clock.txt
 # routes yet.
 set means  [group_means]
 set target [lane_target $means]
-# The register tree's common pad is made faster in the routed repair (eco.tcl)
-# where its latest group comes after the lanes, since a swap here left the
-# parasitics inconsistent for the padding after it (EST-0104). Its groups are
-# padded that much later here, and they do not count as late below.
+# The register tree's common pad loses cells in the routed repair (eco.tcl)
+# where its latest group comes after the lanes, since taking cells out here,
+# with the incremental route open, stopped the router. Its groups are padded
+# that much later here, and they do not count as late below.
 set trim   [expr {max(0.0, [latest_register_group $means] - $target)}]
 global_route -start_incremental
 estimate_parasitics -placement
