@@ -45,6 +45,7 @@ reach the stage that gives the figure.
    top trial 13            top    routed repair     -           -         -         73        -      -            top_route10.rst
    top trial 14            top    final             +0.178      0.00      -0.015    73        -      -            top_route10.rst
    top route 10            top    final             +0.221      0.00      -0.040    71        0      301,921      top_route10.rst
+   top route 11            top    final             +0.068      0.00      +0.050    71        0      292,554      top_route10.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -74,4 +75,5 @@ route, and its DRC count the detailed router's after the ECO stage. Top
 trials 12 to 14 were built outside make from route 9's netlist: trials 12 and
 13 stopped in the routed repair, and trial 14's slack and hold are from a
 sign-off run of the antenna, slack, clock and electrical checks only. Top
-route 10 is timed flat like route 9, and its area is sign-off's cell area.
+routes 10 and 11 are timed flat like route 9, and their area is sign-off's
+cell area.

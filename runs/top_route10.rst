@@ -1,6 +1,6 @@
-=================================================
-Top route 10: pins, bridge, clock balance, diodes
-=================================================
+=========================================================
+Top routes 10 and 11: pins, bridge, clock balance, diodes
+=========================================================
 
 Top route 9 was open on one setup path (-0.211 ns at ss), on ``hclk`` port
 skew (3.02 ns, one bridge register at the channel's south mouth), on
@@ -146,3 +146,48 @@ simulation of the RTL and of route 10's netlist, the scan shift through all
 utilization (45.0%), channels (33.12 um) and IR drop (1.594% at a
 pessimistic 433.2 mW). Not run on route 10: the hand-off views (``make
 handoff``) and the release.
+
+4 Route 11
+==========
+
+A probe on route 10's final database showed why its early gates stayed
+unpadded: the sparse tree reached ``u_config``'s setting gates and ``u_rx3``'s
+data gate at 0.84 and 0.94 ns of slew at ss, and the pad check, which read the
+new delay cell's input as well, refused every cell there; the cells' own
+outputs were at 0.08 to 0.11 ns. Route 11 checks the output only (commit
+``0476678``) and was built by make at eight threads from the tree stage on,
+with route 10's placement. The first routed round took three of the five
+common pad cells out (0.514 ns) and put 106 delay cells into 102 groups; the
+groups' means on the extracted routes came within 4.96 to 5.50 ns after the
+first round and 5.18 to 5.55 ns after the second. The diode rounds took the
+antenna nets from 1,010 to 194 and from 197 to 52.
+
+.. table:: Routes 10 and 11, sign-off and flat timing
+
+   ===============================  ===================  ===================
+   Figure                           Route 10             Route 11
+   ===============================  ===================  ===================
+   setup at ss, flat                +0.221 ns            +0.068 ns
+   hold at ff, flat                 -0.040 ns, 1 path    +0.050 ns
+   slack in sign-off                hold open            passes
+   clk_core port skew at ss         0.790 ns             passes
+   clock pins over 150 ps at tt     29, up to 155.8 ps   29, up to 158.5 ps
+   slew pins over 0.75 ns at ss     143                  179
+   antenna nets                     32                   52
+   flat clk_core insertion at ss    6.203 ns             5.992 ns
+   flat clk_core skew at ss         1.437 ns             0.858 ns
+   flat hclk insertion at ss        2.848 ns             3.675 ns
+   ===============================  ===================  ===================
+
+Route 11's whole sign-off run gave ``SIGNOFF FAIL dpf_top`` with 26 checks
+passing: slack failed only because its pending row no longer had a miss under
+it (setup +0.085 ns, hold +0.049 ns); with the row dropped, the slack check
+alone passes. Antenna, clocks and electrical stay open. The flat figures are in
+``runs/top_route11_flat_summary.txt``, ``runs/top_route11_clock.txt`` and
+``runs/top_route11_paths.txt``. The skew runs from ``u_vertex_bcast``'s and
+``u_rx2``'s registers among the earliest to ``u_cal2``'s port 0 capture
+registers, the latest (4.849 to 5.707 ns of mean arrival). Slew at ss grew to
+179 pins, the worst on ``u_cal2``'s data inputs (5.03 ns) across the
+southwest gap, where 15 to 17 buffers a round found no free site. The other
+scripts of ``make signoff`` pass on route 11 as on route 10 (hold buffers
+2.32%, IR drop 1.594% at a pessimistic 433.5 mW).

@@ -13,7 +13,7 @@ on one 64-bit stream. Configuration is a 32-bit AHB-Lite slave on its own clock.
 The top level holds four copies of one hardened partition, `dpf_lane`, and six
 sky130 SRAM macros (four calibration tables and two vertex ring memories).
 
-![Top level, routed (top route 10): metal of the top and one level down](runs/top_final.png)
+![Top level, routed (top route 11): metal of the top and one level down](runs/top_final.png)
 
 ![Top-level placement and global route trial](runs/top_groute.png)
 
@@ -24,31 +24,32 @@ sky130 SRAM macros (four calibration tables and two vertex ring memories).
 The table gives every target of the specification and the measured figure
 with the run that made it. Lane figures are from the whole sign-off run of the
 lane rebuilt from the committed files (rebuild 2, `runs/lane_rebuild.rst`),
-built by the flow of commit `ba3a202`. Top figures are from top route 10,
-built by make at eight threads from commit `b44f8e3` on that lane, timed flat
+built by the flow of commit `ba3a202`. Top figures are from top route 11,
+built by make at eight threads from commit `0476678` on that lane, timed flat
 with `make signoff-timing` and run through sign-off as a whole
-(`runs/top_route10.rst`); where route 9 (commit `9e4872c`) or route 4 (flow
-of `99c9cfa`, earlier lane) did better, its figure is given too.
+(`runs/top_route10.rst`, section 4); where route 10 (commit `b44f8e3`),
+route 9 (`9e4872c`) or route 4 (flow of `99c9cfa`, earlier lane) did better,
+its figure is given too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.510 ns signed off; top flat +0.221 ns, sign-off +0.222 ns (route 9: -0.247 and -0.211 ns) | lane rebuild 2, top route 10 |
-| Hold at ff | met | lane +0.066 ns signed off; top flat -0.040 ns and sign-off -0.036 ns on one endpoint, missed (route 9: +0.034 and +0.002 ns) | lane rebuild 2, top route 10 |
+| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.510 ns signed off; top flat +0.068 ns, sign-off +0.085 ns (route 10: +0.221 ns flat; route 9: -0.247 ns) | lane rebuild 2, top route 11 |
+| Hold at ff | met | lane +0.066 ns signed off; top flat +0.050 ns, sign-off +0.049 ns (route 10: -0.040 ns flat on one endpoint) | lane rebuild 2, top route 11 |
 | Fabric clock | 20.0 ns, asynchronous | constrained, early sign-off passes | CI |
 | Scan shift | 40.0 ns | lane +28.2 ns setup, signed off | lane sign-off |
 | Uncertainty | 0.4 / 0.6 ns setup, 50 ps hold | in the constraints, sign-off `sdc` passes | lane sign-off |
-| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 97 on hclk; shift simulation passes through all 32 chains on top route 10 | `make signoff-scan` |
+| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 97 on hclk; shift simulation passes through all 32 chains on top route 11 | `make signoff-scan` |
 | Port budgets | clusters 5.3, vertices 6.0, candidates 6.7, AHB 10 ns | constrained at mean arrival, early sign-off passes | CI |
 | Clock pin | southwest corner | 24.7 um from the corner | top floorplan |
 | Outline | 1.5:1, square partitions | top 3052.10 x 2034.56 um; lane 687.24 x 685.44 um | top floorplan |
 | Partition utilization | 50% | 50.1% at floorplan, without fill or taps | `make signoff-physical` on lane rebuild 2 |
-| Top utilization | 45% of what SRAMs and halos leave | 45.0%, channels 33.12 um | `make signoff-physical` on top route 10 |
+| Top utilization | 45% of what SRAMs and halos leave | 45.0%, channels 33.12 um | `make signoff-physical` on top route 11 |
 | Plain channels | at most 40 um | 33.12 um | top floorplan |
 | Layers | lane met1 to met4, top met1 to met5 | as required | lane sign-off, top flow |
-| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.021% on the workload, signed off, and 0.166% at a pessimistic 97.3 mW; top 1.594% at a pessimistic 433.2 mW, and 0.542% on the workload in the `ir` check of sign-off (pass) | lane rebuild 2, `make signoff-physical` and sign-off on top route 10 |
-| Clock insertion delay | at most 6.0 ns | lane alone 2.49 ns mean at ss (plan 1.5 ns, missed, `runs/lane_rebuild.rst`); flat 6.203 ns at ss, missed (route 9: 6.252 ns, route 4: 6.000 ns); `hclk` 2.848 ns (route 9: 7.433 ns) | lane rebuild 2, top routes 10, 9, 4 |
-| Clock skew | at most 0.8 ns | lane alone 0.29 ns; flat 1.437 ns at ss, missed (0.541 ns at ff; route 9: 1.219 ns, route 4: 0.900 ns); `hclk` 0.202 ns (route 9: 3.500 ns) | lane rebuild 2, top routes 10, 9, 4 |
-| Hold buffers | under 8% of cell area | lane 2.38%, top 2.37% | `make signoff-physical` on lane rebuild 2 and top route 10 |
+| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.021% on the workload, signed off, and 0.166% at a pessimistic 97.3 mW; top 1.594% at a pessimistic 433.5 mW, and 0.543% on the workload in the `ir` check of sign-off (pass) | lane rebuild 2, `make signoff-physical` and sign-off on top route 11 |
+| Clock insertion delay | at most 6.0 ns | lane alone 2.49 ns mean at ss (plan 1.5 ns, missed, `runs/lane_rebuild.rst`); flat 5.992 ns at ss, met with 8 ps to spare (route 10: 6.203 ns, route 9: 6.252 ns, route 4: 6.000 ns); `hclk` 3.675 ns (route 10: 2.848 ns, route 9: 7.433 ns) | lane rebuild 2, top routes 11, 10, 9, 4 |
+| Clock skew | at most 0.8 ns | lane alone 0.29 ns; flat 0.858 ns at ss, missed (0.353 ns at ff; route 10: 1.437 ns, route 4: 0.900 ns); `hclk` 0.223 ns (route 9: 3.500 ns) | lane rebuild 2, top routes 11, 10, 4 |
+| Hold buffers | under 8% of cell area | lane 2.38%, top 2.32% | `make signoff-physical` on lane rebuild 2 and top route 11 |
 | Latency | 32 cycles | 26 for a lone frame, 29 worst measured | bench `frames` |
 | Throughput | 300 Mclusters/s | 300.01 | bench `workload` |
 
@@ -96,8 +97,8 @@ Closed:
   (`flow/top/eco.tcl`); it runs twice, the second round on the first one's
   extracted parasitics, balances the clock on the extracted routes, repairs
   hold, and ends each round with antenna diodes on the nearest free sites
-  (985 antenna nets on route 9, 32 on route 10); setup meets in sign-off on
-  route 10;
+  (985 antenna nets on route 9, 32 on route 10, 52 on route 11); setup and
+  hold meet in sign-off on route 11, and so do the clock port skews;
 * the core test and reset pins on the east edge across the spine, stray AHB
   bridge cells moved into the southwest gap, and spread clock nets below the
   gates and on `hclk` split by 80 um squares (review rows C1 to C16);
@@ -110,22 +111,18 @@ Closed:
 
 Open:
 
-* the top is not signed off. Top route 10, built by make from commit
-  `b44f8e3` on the rebuilt lane, gives `SIGNOFF OPEN dpf_top` with 26 checks
-  passing, routing, DRC and LVS among them; the
-  open checks are those in `signoff/pending`: hold -0.036 ns at ff on one
-  endpoint (setup +0.222 ns), `clk_core` port skew 0.79 ns and clock-pin slew
-  at tt on 29 pins (155.8 ps against 150), slew at ss on 143 pins, and 32
-  antenna nets (route 9: 985). `hclk` port skew, 3.02 ns on route 9, passes
-  (`runs/top_route10.rst`);
-* flat clock insertion 6.203 ns and skew 1.437 ns at ss on route 10 (route 4:
-  6.000 and 0.900 ns): the registers under `u_rx3`'s data gate and
-  `u_config`'s setting gates come earliest, since the routed clock balance
-  left those gates 0.45 to 0.7 ns before its target on its own estimates in
-  both rounds (its second round added one delay cell in all); why their pads
-  were refused was not traced, and the 0.6 ns slew check on new delay cells
-  is the likely cause; `u_cal2`'s port 0 capture registers and
-  `u_config.cal_wdata` come latest;
+* the top is not signed off. Top route 11, built by make from commit
+  `0476678` on the rebuilt lane, gives `SIGNOFF FAIL dpf_top` with 26 checks
+  passing, failed only on the pending row of slack, which no longer misses
+  (the row is dropped, and the slack check alone then passes); slack passes
+  at every corner and mode, and so do the clock port skews, routing, DRC and LVS; open are
+  clock-pin slew at tt on 29 pins (158.5 ps against 150), slew at ss on 179
+  pins (worst on `u_cal2`'s data inputs, 5.03 ns) and 52 antenna nets
+  (route 10: 32; route 9: 985) (`signoff/pending`, `runs/top_route10.rst`);
+* flat clock skew 0.858 ns at ss on route 11 against 0.8 ns, with the
+  insertion at 5.992 ns, 8 ps inside its limit; route 10's early gates were
+  left unpadded because the pad check refused every delay cell on nets
+  already over 0.6 ns of slew, which route 11's flow fixed;
 * three rebuilds before route 8 stopped in their global route without
   converging: with the AHB bridge held in a strip at either end of the south
   row (routes 5 and 6), and with a driver every 400 um on long nets (route 7);
@@ -171,10 +168,10 @@ Known weaknesses:
 * each round of the routed repair leaves 18 to 20 buffers out for want of a
   free site within 50 um of their net, under the lane strips, in the
   channel and over the SRAMs;
-* of `make signoff`, the flat timing script misses on route 10 (hold at ff,
-  insertion and skew above); the four-state reset simulation (RTL and route
-  10's netlist), the scan shift through all 32 chains, hold buffers,
-  utilization, channels and IR drop pass on the rebuilt lane and route 10,
+* of `make signoff`, the flat timing script misses on route 11 on the
+  clock skew alone (0.858 ns); the four-state reset simulation (RTL and route
+  11's netlist), the scan shift through all 32 chains, hold buffers,
+  utilization, channels and IR drop pass on the rebuilt lane and route 11,
   each with its failing case.
 
 ## Build and test
