@@ -149,9 +149,12 @@ $(LANE)/final.gds: $(LANE)/final.odb
 	@if grep -E "ERROR|WARN" $(LANE)/gds.log; then echo "lane gds: see $(LANE)/gds.log"; exit 1; fi
 
 # Routed timing in each sign-off mode, one corner a session on extracted
-# parasitics
+# parasitics. The summary carries the lane's clock latency into the top's
+# tree stages, so it is a target of its own.
 LANE_CORNERS := slow fast
-lane-final-report: $(LANE)/final.odb
+lane-final-report: $(LANE)/reports/final_summary.txt
+$(LANE)/reports/final_summary.txt: $(LANE)/final.odb flow/lane/report_final.tcl $(LANE_TCL) $(LANE_SDC_ALL)
+	@mkdir -p $(@D)
 	@for mode in $(LANE_MODES); do for corner in $(LANE_CORNERS); do \
 	  LANE_DIR=$(LANE) LANE_CORNER=$$corner LANE_SDC=constraints/dpf_lane.$$mode.sdc $(OPENROAD) flow/lane/report_final.tcl \
 	    > $(LANE)/report_final.$$mode.$$corner.log 2>&1 || { tail -5 $(LANE)/report_final.$$mode.$$corner.log; exit 1; }; \
