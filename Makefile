@@ -75,10 +75,37 @@ include flow/lane/lane.mk
 # Project sign-off scripts
 # ----------------------------------------------------------------------------
 
-# Targets that the sign-off command does not measure, on the routed levels.
-# Each script fails where its target is missed or it cannot run.
-.PHONY: signoff
-signoff: signoff-four-state signoff-scan signoff-timing signoff-physical
+# Both levels to GDS, the sign-off command on each, then the project's own
+# scripts for the targets that the command does not measure. Each part runs
+# even when an earlier one fails, so one run lists every miss. The top's run
+# needs the lane's whole run, which its levels check reads.
+SIGNOFF_JOBS := 6
+
+.PHONY: layouts signoff signoff-scripts signoff-lane signoff-top release
+layouts: lane-gds lane-views lane-final-report top-final top-gds
+
+signoff:
+	@$(MAKE) --no-print-directory layouts
+	@$(MAKE) --no-print-directory -k -j1 signoff-lane signoff-top signoff-scripts
+
+signoff-scripts: signoff-four-state signoff-scan signoff-timing signoff-physical
+
+signoff-lane:
+	signoff run signoff/dpf_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-lane
+	signoff run signoff/dpf_top.toml -j $(SIGNOFF_JOBS)
+
+# The release bars, on both levels, once make signoff and make handoff are done
+release:
+	@$(MAKE) --no-print-directory -k -j1 release-lane release-top
+
+.PHONY: release-lane release-top
+release-lane:
+	signoff run signoff/dpf_lane.toml --release -j $(SIGNOFF_JOBS)
+
+release-top: release-lane
+	signoff run signoff/dpf_top.toml --release -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -84,9 +84,9 @@ chains 24 to 31 to the top level.
 
 .. table:: Lane ports
 
-   ===============  =====  ======  ======================================================
+   ===============  =====  ======  ==================================================================
    Port             Dir    Width   Description
-   ===============  =====  ======  ======================================================
+   ===============  =====  ======  ==================================================================
    clk_core         in     1       core clock
    rst_core_n       in     1       synchronized core reset, active low
    test_mode        in     1       scan mode
@@ -103,10 +103,10 @@ chains 24 to 31 to the top level.
    cfg_et_min       in     12      displaced threshold on et
    cfg_d_min        in     16      smallest valid determinant
    out_valid        out    1       a result is on ``out_data``
-   out_fit_valid    out    1       the fit was valid
-   out_displaced    out    1       the cluster is a displaced candidate
+   out_fit_valid    out    1       the fit was valid, 0 while ``out_valid`` is 0
+   out_displaced    out    1       the cluster is a displaced candidate, 0 while ``out_valid`` is 0
    out_data         out    54      result fields, below
-   ===============  =====  ======  ======================================================
+   ===============  =====  ======  ==================================================================
 
 .. table:: Lane result ``out_data[53:0]``
 

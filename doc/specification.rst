@@ -289,6 +289,12 @@ The fit is valid when all three of these hold: ``D >= D_MIN``,
 layers carry weight, so the reset value of ``D_MIN``, 1, already marks those
 clusters invalid.
 
+With 10-bit ``z`` the two quotient tests never decide alone. Over every weight
+triple, ``|Nz|`` stays below 25,088 ``D`` and ``|Nb|`` below 1,024 ``D``, and
+with ``D = 0`` both numerators are zero. No input can therefore reach a fault
+that holds either test at its failing value (lane mutant 91), and the tests
+stay in the RTL as a guard against a wider ``z``.
+
 4.3 Division
 ------------
 
