@@ -8,9 +8,9 @@ and a 64-bit vertex stream on the 75 MHz core clock ``clk_core``, sends the four
 displaced candidates of highest transverse energy of each frame on a 64-bit
 stream, and is configured through a 32-bit AHB-Lite slave on the 50 MHz fabric
 clock ``hclk``. It holds four copies of the hardened partition ``dpf_lane`` and
-six SRAM macros, and routes on met1 to met5. Figures are from top route 4, the
-layout from which the hand-off views were built, unless another run is named.
-The block is not signed off (section 7).
+six SRAM macros, and routes on met1 to met5. Figures are from top route 13,
+the layout from which the hand-off views were built, unless another run is
+named. The block is not signed off (section 7).
 
 1 Outline and pins
 ==================
@@ -21,20 +21,21 @@ and north edges. The abstract blocks every routing layer over the whole
 outline, so the chip routes nothing across the block. The pin script fixes
 each group to a region set by the macro positions, and the pin placer orders
 the pins within it, so a later build can move pins inside their region. The
-table gives the regions and the spans of the pin centres in top route 4. The
+table gives the regions and the spans of the pin centres in top route 13. The
 hand-off abstract holds the exact pins of its own build.
 
 .. table:: Pin groups by edge
 
    =================================  =====  =====  =======================  ===================
-   Pins                               Edge   Layer  Region (um)              Top route 4 (um)
+   Pins                               Edge   Layer  Region (um)              Top route 13 (um)
    =================================  =====  =====  =======================  ===================
    ``clu*``                           west   met3   y 742.36 to 1293.56      y 742.90 to 1293.02
-   ``cand_*``                         east   met3   y 742.36 to 1293.56      y 846.94 to 1093.78
-   ``vtx_*``                          north  met2   x 2496.88 to 2976.66     x 2497.11 to 2774.03
-   ``ahb_*``, ``hclk``, ``hresetn``   south  met2   x 464.76 to 540.34       x 464.83 to 540.27
-   ``rst_core_n``, ``test_mode``,     south  met2   x 1230.08 to 1262.20     x 1230.27 to 1262.01
-   ``scan_en``, scan chains 0 to 31
+   ``cand_*``                         east   met3   y 742.36 to 1293.56      y 897.26 to 1136.62
+   ``rst_core_n``, ``test_mode``,     east   met3   y 742.36 to 1293.56      y 742.90 to 1293.02
+   ``scan_en``, scan chains 0 to 30
+   ``vtx_*``                          north  met2   x 2516.66 to 2996.44     x 2516.89 to 2797.95
+   ``ahb_*``, ``hclk``, ``hresetn``,  south  met2   x 485.46 to 560.12       x 485.53 to 560.05
+   scan chain 31
    ``clk_core``                       west   met3   y 24.67 to 24.97         fixed
    ``VPWR``, ``VGND``                 both   met5   every met5 stripe end    section 5
    =================================  =====  =====  =======================  ===================
@@ -45,47 +46,43 @@ hand-off abstract holds the exact pins of its own build.
 Each clock enters on a plain pin and has its own tree inside the block.
 ``clk_core`` is fixed 24.7 um from the southwest corner, beside the chip's
 clock pad, and ``hclk`` enters on the south edge with the AHB pins. The clocks
-are asynchronous to each other. The table gives the insertion delay (latest arrival at a register or
-SRAM clock pin, with the 5% late derate) and skew, flat with the extracted
-parasitics of the top and every lane copy (Top Clock Tree record, section 7).
+are asynchronous to each other. The table gives the insertion delay (latest
+arrival at a register or SRAM clock pin, with the 5% late derate) and skew,
+flat with the extracted parasitics of the top and every lane copy (Top routes
+12 and 13 record, section 3).
 
-.. table:: Clock pins, top route 4
+.. table:: Clock pins, top route 13
 
    ========  ================  ======  =====  ============  ============  =======  =======
    Clock     Pin centre (um)   Func    Shift  Insertion ss  Insertion ff  Skew ss  Skew ff
    ========  ================  ======  =====  ============  ============  =======  =======
-   clk_core  west, y 24.82     13.333  40.0   6.000         2.245         0.900    0.384
-   hclk      south, x 499.79   20.0    40.0   6.439         -             -        -
+   clk_core  west, y 24.82     13.333  40.0   5.934         2.168         0.878    0.339
+   hclk      south, x 519.57   20.0    40.0   2.869         1.067         0.250    0.081
    ========  ================  ======  =====  ============  ============  =======  =======
 
-Periods and delays are in ns, against limits of 6.0 ns insertion and 0.8 ns
-skew. The figures assume a ``sky130_fd_sc_hd__buf_2`` driving each clock pin,
-as the constraints put on every input, so a slower edge from the chip's tree
-adds to them. Each lane takes its clock early by its own mean
-insertion (2.557 ns at ss), so that its registers are clocked with the top's.
-Once extracted, the lanes' register groups had mean arrivals of 5.33 to
-5.71 ns at ss and the top's own groups 4.81 to 5.28 ns.
+Periods and delays are in ns, against the specification's limits of 6.0 ns
+insertion on both clocks and 0.8 ns skew on ``clk_core``. The figures assume
+a ``sky130_fd_sc_hd__buf_2`` driving each clock pin, as the constraints put
+on every input, so a slower edge from the chip's tree adds to them. Each lane
+takes its clock early by its own mean insertion (2.198 ns at ss), so that its
+registers are clocked with the top's. Once extracted, the lanes' registers
+had arrivals of 5.08 to 5.46 ns at ss and the top's own registers 4.77 to
+5.65 ns, taken midway between early and late.
 
-The next table was read with OpenSTA on the hand-off views of top route 4,
-with the lanes as their Liberty views and the constraints' derates (late
-arrival, ns).
+The next table was read with OpenSTA on the hand-off views of top route 13,
+one corner a session, with the lanes as their Liberty views and the
+constraints' derates (late arrival and rising slew, ns).
 
-.. table:: Arrival and slew inside the block, top route 4
+.. table:: Arrival and slew inside the block, top route 13
 
    ===========================  ============  ============  ============
    Point                        ss            tt            ff
    ===========================  ============  ============  ============
-   clk_core reference register  5.32          2.94          1.95
-   hclk reference register      5.93          3.29          2.14
-   lane clock pins, arrival     3.20 to 3.32  1.80 to 1.88  1.21 to 1.26
-   lane clock pins, slew        0.52 to 0.62  0.32 to 0.39  0.23 to 0.27
+   clk_core reference register  5.53          3.07          2.02
+   hclk reference register      2.76          1.53          1.03
+   lane clock pins, arrival     3.08 to 3.13  1.73 to 1.76  1.16 to 1.18
+   lane clock pins, slew        0.52 to 0.59  0.33 to 0.37  0.23 to 0.26
    ===========================  ============  ============  ============
-
-.. note::
-
-   **To be replaced.** The clock figures of this section are those of top
-   route 4. The figures of the final run replace them once its record is in
-   the runs.
 
 3 Port budgets
 ==============
@@ -93,11 +90,11 @@ arrival, ns).
 Every port budget counts from its clock's reference register, the register
 whose clock arrival lies nearest the mean arrival over that clock's registers
 at every corner. The constraints choose it with ``-reference_pin``, and the
-hand-off SDC names the one of its build. In top route 4 these are
-``u_vertex_bcast.vtx_data_east[274]`` for ``clk_core`` and
-``u_ahb_bridge.ahb_hrdata[8]`` for ``hclk``, with the arrivals of section 2.
-Counted from the edge at the ``clk_core`` pin, a cluster input therefore has
-5.32 + 5.3 = 10.62 ns at ss. The budgets are listed below.
+hand-off SDC names the one of its build. In top route 13 these are
+``u_sorter.sorted[17]$_DFF_P_`` for ``clk_core`` and
+``u_ahb_bridge.request_wdata[14]$_DFFE_PP_`` for ``hclk``, with the arrivals
+of section 2. Counted from the edge at the ``clk_core`` pin, a cluster input
+therefore has 5.53 + 5.3 = 10.83 ns at ss. The budgets are listed below.
 
 .. table:: Port budgets, from the reference register's clock edge
 
@@ -109,9 +106,9 @@ Counted from the edge at the ``clk_core`` pin, a cluster input therefore has
    ``cand_*``                         east   clk_core  output 6.7     0.0
    ``ahb_*`` inputs, ``hresetn``      south  hclk      input 10.0     0.0
    ``ahb_*`` outputs                  south  hclk      output 10.0    0.0
-   ``test_mode``, ``scan_en``,        south  clk_core  input 5.0      0.0
+   ``test_mode``, ``scan_en``,        east   clk_core  input 5.0      0.0
    ``scan_in`` 0 to 30
-   ``scan_out`` 0 to 30               south  clk_core  output 5.0     0.0
+   ``scan_out`` 0 to 30               east   clk_core  output 5.0     0.0
    ``scan_in[31]``, ``scan_out[31]``  south  hclk      5.0 each way   0.0
    =================================  =====  ========  =============  ========
 
@@ -129,7 +126,7 @@ register within one ``clk_core`` period (a 13.333 ns bound from the pin), and
 it has no hold relation. ``scan_en`` switches between shift cycles, and
 ``test_mode`` holds one value in each mode. Chains 0 to 23 run through the
 lanes (six a lane, 445 to 450 flops each), chains 24 to 30 hold 607 top flops
-each on ``clk_core``, and chain 31 holds the bridge's 93 flops on ``hclk``.
+each on ``clk_core``, and chain 31 holds the bridge's 97 flops on ``hclk``.
 
 4 Resets
 ========
@@ -179,26 +176,30 @@ cross the die from west to east with the two nets alternating 13.6 um apart,
 over met4 stripes of 1.6 um at 27.14 um. The lanes and SRAMs are joined from
 met5 through their own macro grids. Every met5 stripe ends in a supply pin on
 the west and the east edge, and the north and south edges have none. In top
-route 4 each net has 71 such pins on the west edge and 72 on the east, each
-1.6 x 3.2 um at the die edge. The straps of the turned calibration SRAMs end
-in 1.6 um met5 pins at the core edge, four a net on the west and two on the
-east. The chip must feed both ends of every stripe, since the block's drop was
-analysed with both edges fed.
+route 13 each net has 71 such pins on the west edge and 72 on the east, each
+1.6 x 3.2 um at the die edge, and each of those stripes carries a second pin
+of 3.2 x 3.2 um where it crosses the core edge. The straps of the turned
+calibration SRAMs end in 1.6 um met5 pins at the core edge, four a net on the
+west and two on the east, which makes 292 pin shapes a net. The chip must feed
+both ends of every stripe, since the block's drop was analysed with both edges
+fed.
 
 The specification's static IR-drop limit is 3% of the supply per rail, shared
 as 1.0% inside a lane and 2.0% at the top with 3 mW assumed for each SRAM
-macro, so the shares use the whole 3%. Sign-off's power figure for top route 4
-is 231.4 mW. The measured drops are given below.
+macro, so the shares use the whole 3%. Sign-off's power figure for top route
+13 is 233.4 mW on the workload. The higher figure of each level takes an input
+activity of 0.2 at 1.60 V with the slow corner's parasitics, which puts each
+lane at 97.3 mW. The measured drops are given below.
 
 .. table:: Static IR drop per level
 
-   =====  =====  =========================================  ======================================
-   Level  Share  Measured                                   Run
-   =====  =====  =========================================  ======================================
-   lane   1.0%   0.018% on the workload, 0.121% at 93.8 mW  lane route 5 sign-off (handed off)
-   lane   1.0%   0.021% on the workload                     lane rebuild 2 sign-off
-   top    2.0%   1.537% at 423.0 mW                         ``make signoff-physical``, top route 4
-   =====  =====  =========================================  ======================================
+   =====  =====  ==========================================  ========================================================
+   Level  Share  Measured                                    Run
+   =====  =====  ==========================================  ========================================================
+   lane   1.0%   0.021% on the workload, 0.166% at 97.3 mW   lane rebuild 2 (handed off), sign-off and
+                                                             ``make signoff-physical``
+   top    2.0%   0.553% on the workload, 1.637% at 434.3 mW  top route 13, sign-off and ``make signoff-physical``
+   =====  =====  ==========================================  ========================================================
 
 6 Views
 =======
@@ -255,43 +256,55 @@ the netlists and every lane copy's parasitics, one corner a session:
 7 Known weaknesses
 ==================
 
-Sign-off of top route 4 ended ``SIGNOFF OPEN dpf_top`` with 26 checks passed,
-routing, DRC and LVS among them. The open items and the faults of the views
-are listed below with their figures.
+Sign-off of top route 13 ended ``SIGNOFF FAIL dpf_top`` with 27 checks
+passed, routing, DRC, LVS, slack at every corner and mode and IR drop among
+them. It failed only because the list of pending items still held a row for
+the clocks check, under which nothing failed any more. With that row dropped,
+the clocks check alone passes. The AHB setup, the ``hclk`` insertion and the
+clock-pin slew at tt, which missed on top route 4, pass on top route 13
+(setup +0.179 ns at ss in sign-off, ``hclk`` 2.869 ns flat, clock-pin slew
+143.7 ps at tt against 150 ps in sign-off). The open items and the faults of
+the views are listed below with their figures.
 
 .. table:: Known weaknesses
 
-   ====================  ===========================  ==============================================================
-   Item                  Run                          Figure
-   ====================  ===========================  ==============================================================
-   AHB setup at ss       top route 4, sign-off        -0.679 ns from ``ahb_hready`` to the ``ahb_hresp`` register,
-                                                      2 of 11,423 endpoints (flat -0.674 ns). Every other mode and
-                                                      corner meets.
-   Clock skew, ``hclk``  top route 4, flat            ``clk_core`` skew 0.900 ns at ss against 0.8 ns, ``hclk``
-                                                      insertion 6.439 ns against 6.0 ns
-   Clock-pin slew        top route 4, sign-off        403 ps at tt against 150 ps on 192 of 4,342 clock pins
-   Slew, capacitance     top route 4, sign-off        521 pins over 0.75 ns at ss (worst 3.337 ns), the port
-                                                      ``scan_out[18]`` among them at 3.065 ns. 6 pins over their
-                                                      capacitance limit, worst 948 fF against 836.8 fF.
-   Antennas              top route 4, sign-off        1,315 nets over an antenna ratio, worst 1,882 on met3
-   Model of lane chains  hand-off check, top route 4  ``scan_in`` and ``scan_out`` 0 to 23 off by up to 0.27 ns at
-                                                      ss (0.12 ns at tt, 0.06 ns at ff). Every other port is within
-                                                      20 ps (worst 8.5 ps).
-   Model clock paths     hand-off views, top route 4  ``clk_core`` has a ``max_clock_tree_path`` of 3.04 ns and a
-                                                      ``min_clock_tree_path`` of 4.69 ns at ss (rise)
-   Scan pins untimed     constraints                  ``scan_en`` and ``test_mode`` held by case analysis in both
-                                                      modes, no at-speed capture timed
-   Reset in simulation   testbench                    ``test_mode`` held high for the first 2 ns of reset
-   ====================  ===========================  ==============================================================
+   ====================  ============================  ==============================================================
+   Item                  Run                           Figure
+   ====================  ============================  ==============================================================
+   Slew, capacitance     top route 13, sign-off        197 pins over 0.75 ns at ss (worst 5.129 ns on
+                                                       ``place9371/A``), 7 at tt and 3 at ff. At ss, 50 of them are
+                                                       pins of clock buffers and delay cells (up to 0.91 ns) and 4
+                                                       are lane inputs, and none is a port. 2 pins over their
+                                                       capacitance limit at ss, worst 155.6 fF against 100.7 fF.
+   Antennas              top route 13, sign-off        4 nets over an antenna ratio, worst 15,377 against 8,025 on
+                                                       met4 into ``u_cal1.u_macro/din0[14]``, the other three 0.1
+                                                       to 22% over on met3 and met5
+   Clock skew            top route 13, flat            ``clk_core`` skew 0.878 ns at ss against 0.8 ns (0.339 ns at
+                                                       ff). The insertion of 5.934 ns meets its 6.0 ns limit.
+   Model of lane chains  hand-off check, top route 13  ``scan_in`` and ``scan_out`` 0 to 23 off by up to 0.26 ns at
+                                                       ss (0.11 ns at tt, 0.05 ns at ff), 249 of 4,113 port figures.
+                                                       Every other port is within 20 ps (worst 2.1 ps).
+   Model clock paths     hand-off views, top route 13  ``clk_core`` has a ``max_clock_tree_path`` of 5.53 ns and a
+                                                       ``min_clock_tree_path`` of 4.66 ns at ss (rise), while the
+                                                       top's own clock pins arrive at 4.53 to 5.93 ns in the same
+                                                       views
+   Scan pins untimed     constraints                   ``scan_en`` and ``test_mode`` held by case analysis in both
+                                                       modes, no at-speed capture timed
+   Reset in simulation   testbench                     ``test_mode`` held high for the first 2 ns of reset
+   ====================  ============================  ==============================================================
 
-The lane chains differ because the lane's Liberty views are characterized
-with an ideal clock edge at the lane's clock pin, while the top delivers 0.52
-to 0.62 ns of slew there at ss. The model is optimistic in hold on those
-``scan_in`` pins and in the latest output time on those ``scan_out`` pins, so
-they must be timed flat or given 0.27 ns of margin at ss. The models'
-clock-tree paths at ``clk_core`` put the maximum below the minimum, so the
-chip's tree must be balanced on the flat figures of section 2. Only the flow
-times ``scan_en`` (three core periods for setup), so the chip must time its
-own ``scan_en`` distribution. The testbench holds ``test_mode`` high while
-both resets are asserted, so that a reset synchronizer that powers up low
-still gets a reset edge, and a chip-level simulation needs the same.
+The skew is set by far-sink registers below the clock gates of the ring SRAMs'
+capture registers, the earliest at 4.77 ns at ss, against 5.65 ns for the
+vertex broadcast's west registers. The lane chains differ because the lane's
+Liberty views are characterized with an ideal clock edge at the lane's clock
+pin, while the top delivers 0.52 to 0.59 ns of slew there at ss. The model is
+optimistic in hold on most of those ``scan_in`` pins, in setup on two or three
+of them at each corner, and in the latest output time on those ``scan_out``
+pins, so they must be timed flat or given 0.26 ns of margin at ss. The models'
+clock-tree paths at ``clk_core`` span less than the block's tree, with the
+maximum 0.40 ns before the latest clock pin at ss, so the chip's tree must be
+balanced on the flat figures of section 2. Only the flow times ``scan_en``
+(three core periods for setup), so the chip must time its own ``scan_en``
+distribution. The testbench holds ``test_mode`` high while both resets are
+asserted, so that a reset synchronizer that powers up low still gets a reset
+edge, and a chip-level simulation needs the same.

@@ -13,11 +13,7 @@ on one 64-bit stream. Configuration is a 32-bit AHB-Lite slave on its own clock.
 The top level holds four copies of one hardened partition, `dpf_lane`, and six
 sky130 SRAM macros (four calibration tables and two vertex ring memories).
 
-![Top level, routed (top route 13): metal of the top and one level down](runs/top_final.png)
-
-![Top-level placement and global route trial](runs/top_groute.png)
-
-![Lane placement and global route](runs/lane_global_route.png)
+<img src="runs/top_final.png" width="540" alt="Top level, routed (top route 13): metal of the top and one level down">
 
 ## Targets and results
 
@@ -204,12 +200,14 @@ the floorplan and scan check with the case that it must fail. It passed in 346 s
 on the build machine at commit `45a3eec`, from a clean clone with an empty
 home.
 
-The lane is built by `make lane-gds lane-views`, the top by `make top-gds`,
-and the hand-off views by `make handoff`;
-each stage is redone when the content of its inputs changes. Build products
-go to `build/`. `make signoff` runs the project's own sign-off scripts on the
-routed levels, and `signoff run signoff/dpf_lane.toml` and
-`signoff run signoff/dpf_top.toml` the sign-off itself.
+`make layouts` builds both levels to GDS (`make lane-gds lane-views` and
+`make top-final top-gds` alone), and `make handoff` the hand-off views. Each
+stage is redone when the content of its inputs changes, and build products go
+to `build/`. `make signoff` builds both levels, runs the sign-off command on
+each (`signoff run signoff/dpf_lane.toml`, then `signoff/dpf_top.toml`) and
+then the project's own scripts (`make signoff-scripts`), carrying on past a
+failure so that one run lists every miss. `make release` applies the release
+bars to both levels (`signoff run --release`).
 
 ## Layout
 
