@@ -65,6 +65,12 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+# Bench of the lane at its own ports, where the flags between results show
+[[extra_bench]]
+top      = "dpf_lane_tb"
+files    = ["tb/dpf_model.sv", "tb/dpf_stim.sv", "tb/dpf_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Activity of the sustained workload, while every stream carries a cluster in every cycle
 [power]
 workload = "test=workload,seed=1"

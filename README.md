@@ -78,7 +78,8 @@ Closed:
   bench covers every reset case of the requirements (`doc/design_review.rst`,
   section 5), including transfers at the first five `hclk` edges after
   `hresetn` rises; 30 of 30 mutants and 20 of 20 control mutants are caught
-  at the top, 30 of 30 and 18 of 20 in the lane; coverage runs in CI;
+  at the top, 30 of 30 and 19 of 20 in the lane, where a bench of the lane at
+  its own ports (`tb/dpf_lane_tb.sv`) catches mutant 94; coverage runs in CI;
 * the lane: rebuilt from the committed files with the rebudgeted port set and
   signed off again, `SIGNOFF PASS dpf_lane` with 28 checks in both modes at
   ss, tt and ff (`runs/lane_rebuild.rst`, `runs/signoff.csv`);
@@ -148,9 +149,15 @@ Known weaknesses:
   held transfer of a wrong size is not tested (review row B4);
 * the top's clock nets route on met3 to met5; the router may put the trunk's
   run along the spine on met3, where met5 was planned;
-* two lane control mutants survive (91, the quotient-overflow test, unreachable
-  with 10-bit z; 94, `out_fit_valid` between results, not seen at the top's
-  ports);
+* lane control mutant 91 (the quotient-overflow test) survives, since no
+  input reaches it with 10-bit z (specification, section 4.2); 94
+  (`out_fit_valid` between results) is caught only by the lane's own bench,
+  which sign-off does not count at a release, where the lane's control
+  mutants stand at 18 of 20;
+* Verilator draws a random value again for every item of a `case` on
+  `rand_int(...)`, so the mixes that `pick_et` (`tb/dpf_stim.sv`) and one
+  test's `case` in `tb/dpf_tests.svh` draw are skewed from the weights
+  written there;
 * the global route stage still routes the repaired placement a second time in
   full, because the antenna checker found no routes (ANT-0008) after an
   incremental route that ended with overflow; the overflow's cause, the AHB
