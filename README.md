@@ -181,6 +181,14 @@ Known weaknesses:
   the south lanes and the rest over macros; and its repair sees long nets by
   their estimate, which is shorter than their routes, so 150 of the slew
   misses that its second round starts with stay (route 12);
+* 63 clock buffers and delay cells of top route 13 drive nothing (41
+  `clk_split`, 3 `clk_far`, 19 `clkdelay`), while their inputs load clock
+  nets. Moving a gate or SRAM clock pin up its tree (`raise_group` in
+  `flow/top/clock.tcl`) leaves the buffer that it bypassed in place: 39 of
+  them appear in the tree stage's balancing, where pins are raised, and 24 in
+  the global route stage, which raises pins and pads groups again (not traced
+  one by one). The tree builder's dummy loads (`clkload`) drive nothing by
+  design;
 * the routed repair's hold margin of 100 ps in its second round took the
   top's hold buffers from 2.32% (route 11) to 5.18% of its logic cells;
 * of `make signoff`, the flat timing script misses on route 13 on the
