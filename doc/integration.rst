@@ -9,8 +9,9 @@ displaced candidates of highest transverse energy of each frame on a 64-bit
 stream, and is configured through a 32-bit AHB-Lite slave on the 50 MHz fabric
 clock ``hclk``. It holds four copies of the hardened partition ``dpf_lane`` and
 six SRAM macros, and routes on met1 to met5. Figures are from top route 13,
-the layout from which the hand-off views were built, unless another run is
-named. The block is not signed off (section 7).
+whose layout release 1.0 rebuilt identically and from which its hand-off
+views were built, unless another run is named. The block is not signed off
+(section 7).
 
 1 Outline and pins
 ==================

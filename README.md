@@ -18,14 +18,14 @@ sky130 SRAM macros (four calibration tables and two vertex ring memories).
 ## Targets and results
 
 The table gives every target of the specification and the measured figure
-with the run that made it. Lane figures are from the whole sign-off run of the
-lane rebuilt from the committed files (rebuild 2, `runs/lane_rebuild.rst`),
-built by the flow of commit `ba3a202`. Top figures are from top route 13,
-built by make at eight threads from commit `146d16f` on that lane, timed flat
-with `make signoff-timing` and run through sign-off as a whole
-(`runs/top_route12.rst`, section 3); where route 11 (commit `0476678`),
-route 10 (`b44f8e3`) or route 4 (flow of `99c9cfa`, earlier lane) did better,
-its figure is given too.
+with the run that made it. The figures are those of release 1.0
+(`doc/release.rst`): both levels built by `make layouts` from an empty build
+folder in a clean clone of commit `5ae4395`, then `make signoff` and
+`make release` at commit `8bf4305`. The rebuild is identical, database for
+database, to lane rebuild 2 (`runs/lane_rebuild.rst`) and top route 13
+(`runs/top_route12.rst`, section 3), so the table names those runs. Where
+route 11 (commit `0476678`), route 10 (`b44f8e3`) or route 4 (flow of
+`99c9cfa`, earlier lane) did better, its figure is given too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,6 +59,14 @@ lies further from the estimate.
 
 ## Status
 
+Release 1.0 (`doc/release.rst`): `SIGNOFF PASS dpf_lane` with 29 checks, and
+`SIGNOFF OPEN dpf_top` with 29 checks passing and antenna and electrical open;
+with the release bars (`make release`), `SIGNOFF PASS dpf_lane` and
+`SIGNOFF FAIL dpf_top` on the same two open checks, since nothing may be open
+at a release. The top is therefore not signed off. Of `make signoff`'s own
+scripts, only flat timing fails, on the clock skew of 0.878 ns against
+0.8 ns.
+
 RTL freeze: the RTL of both levels was frozen at commit `627d215`. One change
 followed, for a fault found after freeze: the AHB bridge took `hresetn`
 through a synchronizer and answered a transfer in the first two `hclk` edges
@@ -69,6 +77,11 @@ reason from a report, a review finding or a failing test.
 
 Closed:
 
+* release 1.0 rebuilt from an empty build folder by `make layouts` in a clean
+  clone (169 minutes on 15 cores, eight threads a stage), identical to the
+  databases of lane rebuild 2 and top route 13; `make signoff` now builds
+  both levels, runs the sign-off command on each and then the project's
+  scripts, and `make release` applies the release bars (`doc/release.rst`);
 * specification, interface, integration notes and review table (`doc/`);
   the AHB bridge's reset change after freeze (release on `hclk`, transfers
   in the first four edges held with wait states) was reviewed again from
@@ -82,7 +95,8 @@ Closed:
   its own ports (`tb/dpf_lane_tb.sv`) catches mutant 94; coverage runs in CI;
 * the lane: rebuilt from the committed files with the rebudgeted port set and
   signed off again, `SIGNOFF PASS dpf_lane` with 28 checks in both modes at
-  ss, tt and ff (`runs/lane_rebuild.rst`, `runs/signoff.csv`);
+  ss, tt and ff (`runs/lane_rebuild.rst`, `runs/signoff.csv`), and in
+  release 1.0 with 29, the release bars included;
 * the lane's abstract gives every pin the gate and diffusion areas on its
   net, in place of a placeholder;
 * thread counts are pinned in the Makefile (8 for every OpenROAD stage, 3
@@ -114,15 +128,13 @@ Closed:
 
 Open:
 
-* the top is not signed off. Top route 13, built by make from commit
-  `146d16f` on the rebuilt lane, gives `SIGNOFF FAIL dpf_top` with 27 checks
-  passing, failed only on the pending row of clocks, which no longer misses
-  (the row is dropped, and the clocks check alone then passes): slack at
-  every corner and mode, clock-pin slew at tt, both clock port skews,
-  routing, DRC, LVS and IR drop pass; open are slew at ss on 197 pins (worst
-  5.13 ns on a repair buffer's input along the south edge), capacitance on 2
-  pins, and 4 antenna nets (route 11: 179 pins and 52 nets)
-  (`signoff/pending`, `runs/top_route12.rst`, `runs/signoff.csv`);
+* the top is not signed off. The release build (identical to top route 13)
+  gives `SIGNOFF OPEN dpf_top` with 29 checks passing: slack at every corner
+  and mode, clocks with clock-pin slew and both clock port skews, routing,
+  DRC, LVS and IR drop pass; open are slew at ss on 197 pins (worst 5.13 ns
+  on a repair buffer's input along the south edge), capacitance on 2 pins,
+  and 4 antenna nets (route 11: 179 pins and 52 nets) (`signoff/pending`,
+  `doc/release.rst`, `runs/top_route12.rst`, `runs/signoff.csv`);
 * flat clock skew 0.878 ns at ss on route 13 against 0.8 ns, with the
   insertion at 5.934 ns, 66 ps inside its limit; the earliest registers are
   far sinks below the ring SRAMs' capture gates, which are balanced with
@@ -211,8 +223,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the testbench, coverage and mutants on both levels, the lane through
 global placement with its structural check, early sign-off of both levels, and
-the floorplan and scan check with the case that it must fail. It passed in 346 s
-on the build machine at commit `45a3eec`, from a clean clone with an empty
+the floorplan and scan check with the case that it must fail. It passed in 351 s
+on the build machine at commit `938bfa0`, from a clean clone with an empty
 home.
 
 `make layouts` builds both levels to GDS (`make lane-gds lane-views` and
@@ -235,6 +247,6 @@ bars to both levels (`signoff run --release`).
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | view preparation, floorplan and scan check, project sign-off scripts |
 | `formal/` | divider proof (`make formal-divider`, outside CI) |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | table of runs and records of deciding runs |
 | `tests/cases/` | inputs that the project's own checks must reject |
