@@ -6,6 +6,23 @@ source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] constrain.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 read_timing_views {slow fast}
+
+# Registers that a far-sink buffer drives below a clock gate are balanced
+# here as a group of their own, padded at that buffer's input. In the gate's
+# group they came 0.9 ns before the latest registers on top route 13
+# (u_ring0.read_data[14] at 4.773 ns at ss), which set the clock skew. Padded
+# so at the tree stage, their delay cells were spread 700 um apart by the
+# legalizer; here every new cell stays within 50 um.
+rename group_of gate_group_of
+proc group_of {iterm} {
+  set group  [gate_group_of $iterm]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {[string match gate:* [lindex $group 0]] && $driver ne "NULL"
+      && [string match clk_far* [[$driver getInst] getName]]} {
+    return [list "net:[[$iterm getNet] getName]" "[[$driver getInst] getName]/A"]
+  }
+  return $group
+}
 # The first round repairs the detailed routes, the second (eco2.tcl) repairs
 # the first round's result on its own extracted parasitics, since nets that a
 # round reroutes carry only estimates while it runs
