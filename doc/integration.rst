@@ -8,10 +8,9 @@ and a 64-bit vertex stream on the 75 MHz core clock ``clk_core``, sends the four
 displaced candidates of highest transverse energy of each frame on a 64-bit
 stream, and is configured through a 32-bit AHB-Lite slave on the 50 MHz fabric
 clock ``hclk``. It holds four copies of the hardened partition ``dpf_lane`` and
-six SRAM macros, and routes on met1 to met5. Figures are from top route 13,
-whose layout release 1.0 rebuilt identically and from which its hand-off
-views were built, unless another run is named. The block is not signed off
-(section 7).
+six SRAM macros, and routes on met1 to met5. Figures are from top route 14,
+the layout of release 1.0 from which the hand-off views were built, unless
+another run is named. The block is not signed off (section 7).
 
 1 Outline and pins
 ==================
@@ -22,13 +21,13 @@ and north edges. The abstract blocks every routing layer over the whole
 outline, so the chip routes nothing across the block. The pin script fixes
 each group to a region set by the macro positions, and the pin placer orders
 the pins within it, so a later build can move pins inside their region. The
-table gives the regions and the spans of the pin centres in top route 13. The
+table gives the regions and the spans of the pin centres in top route 14. The
 hand-off abstract holds the exact pins of its own build.
 
 .. table:: Pin groups by edge
 
    =================================  =====  =====  =======================  ===================
-   Pins                               Edge   Layer  Region (um)              Top route 13 (um)
+   Pins                               Edge   Layer  Region (um)              Top route 14 (um)
    =================================  =====  =====  =======================  ===================
    ``clu*``                           west   met3   y 742.36 to 1293.56      y 742.90 to 1293.02
    ``cand_*``                         east   met3   y 742.36 to 1293.56      y 897.26 to 1136.62
@@ -52,13 +51,13 @@ arrival at a register or SRAM clock pin, with the 5% late derate) and skew,
 flat with the extracted parasitics of the top and every lane copy (Top routes
 12 and 13 record, section 3).
 
-.. table:: Clock pins, top route 13
+.. table:: Clock pins, top route 14
 
    ========  ================  ======  =====  ============  ============  =======  =======
    Clock     Pin centre (um)   Func    Shift  Insertion ss  Insertion ff  Skew ss  Skew ff
    ========  ================  ======  =====  ============  ============  =======  =======
-   clk_core  west, y 24.82     13.333  40.0   5.934         2.168         0.878    0.339
-   hclk      south, x 519.57   20.0    40.0   2.869         1.067         0.250    0.081
+   clk_core  west, y 24.82     13.333  40.0   5.935         2.168         0.744    0.285
+   hclk      south, x 519.57   20.0    40.0   2.861         1.065         0.229    0.076
    ========  ================  ======  =====  ============  ============  =======  =======
 
 Periods and delays are in ns, against the specification's limits of 6.0 ns
@@ -67,22 +66,22 @@ a ``sky130_fd_sc_hd__buf_2`` driving each clock pin, as the constraints put
 on every input, so a slower edge from the chip's tree adds to them. Each lane
 takes its clock early by its own mean insertion (2.198 ns at ss), so that its
 registers are clocked with the top's. Once extracted, the lanes' registers
-had arrivals of 5.08 to 5.46 ns at ss and the top's own registers 4.77 to
+had arrivals of 5.09 to 5.45 ns at ss and the top's own registers 4.91 to
 5.65 ns, taken midway between early and late.
 
-The next table was read with OpenSTA on the hand-off views of top route 13,
+The next table was read with OpenSTA on the hand-off views of top route 14,
 one corner a session, with the lanes as their Liberty views and the
 constraints' derates (late arrival and rising slew, ns).
 
-.. table:: Arrival and slew inside the block, top route 13
+.. table:: Arrival and slew inside the block, top route 14
 
    ===========================  ============  ============  ============
    Point                        ss            tt            ff
    ===========================  ============  ============  ============
-   clk_core reference register  5.53          3.07          2.02
-   hclk reference register      2.76          1.53          1.03
-   lane clock pins, arrival     3.08 to 3.13  1.73 to 1.76  1.16 to 1.18
-   lane clock pins, slew        0.52 to 0.59  0.33 to 0.37  0.23 to 0.26
+   clk_core reference register  5.55          3.08          2.02
+   hclk reference register      2.76          1.55          1.04
+   lane clock pins, arrival     3.09 to 3.13  1.74 to 1.76  1.16 to 1.18
+   lane clock pins, slew        0.53 to 0.59  0.33 to 0.37  0.23 to 0.26
    ===========================  ============  ============  ============
 
 3 Port budgets
@@ -91,11 +90,11 @@ constraints' derates (late arrival and rising slew, ns).
 Every port budget counts from its clock's reference register, the register
 whose clock arrival lies nearest the mean arrival over that clock's registers
 at every corner. The constraints choose it with ``-reference_pin``, and the
-hand-off SDC names the one of its build. In top route 13 these are
-``u_sorter.sorted[17]$_DFF_P_`` for ``clk_core`` and
-``u_ahb_bridge.request_wdata[14]$_DFFE_PP_`` for ``hclk``, with the arrivals
+hand-off SDC names the one of its build. In top route 14 these are
+``u_config.cal_wdata[25]$_DFF_P_`` for ``clk_core`` and
+``u_ahb_bridge.ahb_hrdata[9]$_DFF_PN0_`` for ``hclk``, with the arrivals
 of section 2. Counted from the edge at the ``clk_core`` pin, a cluster input
-therefore has 5.53 + 5.3 = 10.83 ns at ss. The budgets are listed below.
+therefore has 5.55 + 5.3 = 10.85 ns at ss. The budgets are listed below.
 
 .. table:: Port budgets, from the reference register's clock edge
 
@@ -177,7 +176,7 @@ cross the die from west to east with the two nets alternating 13.6 um apart,
 over met4 stripes of 1.6 um at 27.14 um. The lanes and SRAMs are joined from
 met5 through their own macro grids. Every met5 stripe ends in a supply pin on
 the west and the east edge, and the north and south edges have none. In top
-route 13 each net has 71 such pins on the west edge and 72 on the east, each
+route 14 each net has 71 such pins on the west edge and 72 on the east, each
 1.6 x 3.2 um at the die edge, and each of those stripes carries a second pin
 of 3.2 x 3.2 um where it crosses the core edge. The straps of the turned
 calibration SRAMs end in 1.6 um met5 pins at the core edge, four a net on the
@@ -188,7 +187,7 @@ fed.
 The specification's static IR-drop limit is 3% of the supply per rail, shared
 as 1.0% inside a lane and 2.0% at the top with 3 mW assumed for each SRAM
 macro, so the shares use the whole 3%. Sign-off's power figure for top route
-13 is 233.4 mW on the workload. The higher figure of each level takes an input
+14 is 233.5 mW on the workload. The higher figure of each level takes an input
 activity of 0.2 at 1.60 V with the slow corner's parasitics, which puts each
 lane at 97.3 mW. The measured drops are given below.
 
@@ -199,7 +198,7 @@ lane at 97.3 mW. The measured drops are given below.
    =====  =====  ==========================================  ========================================================
    lane   1.0%   0.021% on the workload, 0.166% at 97.3 mW   lane rebuild 2 (handed off), sign-off and
                                                              ``make signoff-physical``
-   top    2.0%   0.553% on the workload, 1.637% at 434.3 mW  top route 13, sign-off and ``make signoff-physical``
+   top    2.0%   0.553% on the workload, 1.637% at 434.3 mW  top route 14, sign-off and ``make signoff-physical``
    =====  =====  ==========================================  ========================================================
 
 6 Views
@@ -257,55 +256,48 @@ the netlists and every lane copy's parasitics, one corner a session:
 7 Known weaknesses
 ==================
 
-Sign-off of top route 13 ended ``SIGNOFF FAIL dpf_top`` with 27 checks
-passed, routing, DRC, LVS, slack at every corner and mode and IR drop among
-them. It failed only because the list of pending items still held a row for
-the clocks check, under which nothing failed any more. With that row dropped,
-the clocks check alone passes. The AHB setup, the ``hclk`` insertion and the
-clock-pin slew at tt, which missed on top route 4, pass on top route 13
-(setup +0.179 ns at ss in sign-off, ``hclk`` 2.869 ns flat, clock-pin slew
-143.7 ps at tt against 150 ps in sign-off). The open items and the faults of
-the views are listed below with their figures.
+Sign-off of top route 14 ended ``SIGNOFF OPEN dpf_top`` with 29 checks
+passed, among them routing, DRC, LVS, slack at every corner and mode (setup
++0.199 ns at ss, hold +0.062 ns at ff), clocks (clock-pin slew 145.7 ps at tt
+against 150 ps, port skews) and IR drop. Flat timing across both levels meets
+every limit at both corners, the clock skew included. The open items and the
+faults of the views are listed below with their figures.
 
 .. table:: Known weaknesses
 
    ====================  ============================  ==============================================================
    Item                  Run                           Figure
    ====================  ============================  ==============================================================
-   Slew, capacitance     top route 13, sign-off        197 pins over 0.75 ns at ss (worst 5.129 ns on
-                                                       ``place9371/A``), 7 at tt and 3 at ff. At ss, 50 of them are
-                                                       pins of clock buffers and delay cells (up to 0.91 ns) and 4
-                                                       are lane inputs, and none is a port. 2 pins over their
-                                                       capacitance limit at ss, worst 155.6 fF against 100.7 fF.
-   Antennas              top route 13, sign-off        4 nets over an antenna ratio, worst 15,377 against 8,025 on
-                                                       met4 into ``u_cal1.u_macro/din0[14]``, the other three 0.1
-                                                       to 22% over on met3 and met5
-   Clock skew            top route 13, flat            ``clk_core`` skew 0.878 ns at ss against 0.8 ns (0.339 ns at
-                                                       ff). The insertion of 5.934 ns meets its 6.0 ns limit.
-   Model of lane chains  hand-off check, top route 13  ``scan_in`` and ``scan_out`` 0 to 23 off by up to 0.26 ns at
-                                                       ss (0.11 ns at tt, 0.05 ns at ff), 249 of 4,113 port figures.
-                                                       Every other port is within 20 ps (worst 2.1 ps).
-   Model clock paths     hand-off views, top route 13  ``clk_core`` has a ``max_clock_tree_path`` of 5.53 ns and a
-                                                       ``min_clock_tree_path`` of 4.66 ns at ss (rise), while the
-                                                       top's own clock pins arrive at 4.53 to 5.93 ns in the same
-                                                       views
+   Slew, capacitance     top route 14, sign-off        184 pins over 0.75 ns at ss (worst 5.13 ns on
+                                                       ``place9371/A``, then 1.398 ns on ``u_cal3.u_macro/din0[11]``),
+                                                       4 at tt and 1 at ff. 1 pin over its capacitance limit,
+                                                       ``u_ring1.u_macro/dout1[0]`` with 31.4 fF against 27.6 fF.
+   Antennas              top route 14, sign-off        8 nets over an antenna ratio, 2% to 171% over, on met1, met3
+                                                       and met4 runs into register, buffer and SRAM data pins
+                                                       (``u_cal1.u_macro/din0[14]`` and ``din0[23]``)
+   Model of lane chains  hand-off check, top route 14  ``scan_in`` and ``scan_out`` 0 to 23 off by up to 0.25 ns at
+                                                       ss (0.11 ns at tt, 0.05 ns at ff), 245 of 4,113 port figures.
+                                                       Every other port is within 20 ps.
+   Model clock paths     hand-off views, top route 14  ``clk_core`` has a ``max_clock_tree_path`` of 5.53 ns and a
+                                                       ``min_clock_tree_path`` of 2.82 ns at ss (rise, 4.38 ns
+                                                       fall), near the lanes' clock pins (2.80 to 2.83 ns early),
+                                                       while flat timing puts the top's own registers between
+                                                       4.91 ns (earliest mean) and 5.94 ns (latest late arrival)
    Scan pins untimed     constraints                   ``scan_en`` and ``test_mode`` held by case analysis in both
                                                        modes, no at-speed capture timed
    Reset in simulation   testbench                     ``test_mode`` held high for the first 2 ns of reset
    ====================  ============================  ==============================================================
 
-The skew is set by far-sink registers below the clock gates of the ring SRAMs'
-capture registers, the earliest at 4.77 ns at ss, against 5.65 ns for the
-vertex broadcast's west registers. The lane chains differ because the lane's
-Liberty views are characterized with an ideal clock edge at the lane's clock
-pin, while the top delivers 0.52 to 0.59 ns of slew there at ss. The model is
-optimistic in hold on most of those ``scan_in`` pins, in setup on two or three
-of them at each corner, and in the latest output time on those ``scan_out``
-pins, so they must be timed flat or given 0.26 ns of margin at ss. The models'
-clock-tree paths at ``clk_core`` span less than the block's tree, with the
-maximum 0.40 ns before the latest clock pin at ss, so the chip's tree must be
-balanced on the flat figures of section 2. Only the flow times ``scan_en``
-(three core periods for setup), so the chip must time its own ``scan_en``
-distribution. The testbench holds ``test_mode`` high while both resets are
-asserted, so that a reset synchronizer that powers up low still gets a reset
-edge, and a chip-level simulation needs the same.
+The lane chains differ because the lane's Liberty views are characterized
+with an ideal clock edge at the lane's clock pin, while the top delivers 0.53
+to 0.59 ns of slew there at ss. The model is optimistic in hold on most of
+those ``scan_in`` pins, in setup on some of them at each corner, and in the
+latest output time on those ``scan_out`` pins, so they must be timed flat or
+given 0.25 ns of margin at ss. The models' clock-tree paths at ``clk_core``
+do not describe the block's tree (on top route 13 the minimum was 4.66 ns at
+ss; on route 14 it falls to the lanes' clock pins, not traced), so the chip's
+tree must be balanced on the flat figures of section 2. Only the flow times
+``scan_en`` (three core periods for setup), so the chip must time its own
+``scan_en`` distribution. The testbench holds ``test_mode`` high while both
+resets are asserted, so that a reset synchronizer that powers up low still
+gets a reset edge, and a chip-level simulation needs the same.

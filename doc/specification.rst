@@ -783,7 +783,10 @@ All balancing is done at the slow corner, and hold is read flat at the fast
 one. In both rounds of the routed repair, a group that the routes made late
 loses delay cells of its own, nearest the group first, as long as it stays
 within 50 ps before the lane registers; a late group with no delay cells of
-its own stays late, and flat skew shows it. The router gives a clock net
+its own stays late, and flat skew shows it. In the routed repair, registers
+that a far-sink buffer drives below a gate form a group of their own, padded
+at that buffer's input, since in the gate's group they stayed up to 0.9 ns
+before the latest registers. The router gives a clock net
 that drives a latch or SRAM clock pin the signal layers, and such nets of the
 sparse tree up to 2.7 mm long were routed on met1 and met2. A gate or SRAM
 clock pin that a net over 400 um drives directly therefore gets a

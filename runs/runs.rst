@@ -54,8 +54,9 @@ reach the stage that gives the figure.
    top trial 20            top    routed repair     -0.074      -0.07     +0.050    78        -      -            top_route12.rst
    top trial 21            top    global route      -0.074      -0.07     -0.196    78        -      -            top_route12.rst
    top route 13            top    final             +0.225      0.00      +0.074    78        0      311,745      top_route12.rst
-   release 1.0 lane        lane   final             +1.510      0.00      +0.066    0         0      264,786      ../doc/release.rst
-   release 1.0 top         top    final             +0.225      0.00      +0.074    78        0      311,745      ../doc/release.rst
+   clean rebuild, lane     lane   final             +1.510      0.00      +0.066    0         0      264,786      release_1_0.txt
+   clean rebuild, top      top    final             +0.225      0.00      +0.074    78        0      311,745      release_1_0.txt
+   top route 14            top    final             +0.242      0.00      +0.064    78        0      311,470      top_route14.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -96,7 +97,9 @@ flat like route 11, and route 13's area is sign-off's cell area; route 12's
 sign-off preview ran outside the repository checkout and is not recorded in
 ``signoff.csv``, route 13's is.
 
-The release 1.0 rows are the rebuild of both levels from an empty build
-folder in a clean clone. Every database but the top's placement came out
-identical to those of lane rebuild 2 and top route 13, the tree stage's
-included, so the figures are the same (``release_1_0.txt``).
+The clean rebuild rows are both levels built from an empty build folder in a
+clean clone. Every database but the top's placement came out identical to
+those of lane rebuild 2 and top route 13, the tree stage's included, so the
+figures are the same (``release_1_0.txt``). Top route 14 reran the routed
+repair on those routes and is the layout of release 1.0; it is timed flat
+like route 13, and its area is sign-off's cell area.

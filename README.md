@@ -13,39 +13,40 @@ on one 64-bit stream. Configuration is a 32-bit AHB-Lite slave on its own clock.
 The top level holds four copies of one hardened partition, `dpf_lane`, and six
 sky130 SRAM macros (four calibration tables and two vertex ring memories).
 
-<img src="runs/top_final.png" width="540" alt="Top level, routed (top route 13): metal of the top and one level down">
+<img src="runs/top_final.png" width="540" alt="Top level, routed (top route 14, release 1.0): metal of the top and one level down">
 
 ## Targets and results
 
 The table gives every target of the specification and the measured figure
 with the run that made it. The figures are those of release 1.0
-(`doc/release.rst`): both levels built by `make layouts` from an empty build
-folder in a clean clone of commit `5ae4395`, then `make signoff` and
-`make release` at commit `8bf4305`. The rebuild is identical, database for
-database, to lane rebuild 2 (`runs/lane_rebuild.rst`) and top route 13
-(`runs/top_route12.rst`, section 3), so the table names those runs. Where
-route 11 (commit `0476678`), route 10 (`b44f8e3`) or route 4 (flow of
-`99c9cfa`, earlier lane) did better, its figure is given too.
+(`doc/release.rst`). Both levels were built by `make layouts` from an empty
+build folder in a clean clone of commit `5ae4395`, identical database for
+database to lane rebuild 2 (`runs/lane_rebuild.rst`) and top route 13
+(`runs/top_route12.rst`, section 3). The routed repair of commit `c560625`
+then made top route 14 on those routes (`runs/top_route14.rst`), and
+`make signoff` (at `c560625`) and `make release` (at `5058c68`) judged it. Where
+route 13, route 11 (commit `0476678`), route 10 (`b44f8e3`) or route 4 (flow
+of `99c9cfa`, earlier lane) did better, its figure is given too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.510 ns signed off; top flat +0.225 ns, sign-off +0.179 ns, passing at every corner and mode (route 11: +0.068 ns flat) | lane rebuild 2, top route 13 |
-| Hold at ff | met | lane +0.066 ns signed off; top flat +0.074 ns, sign-off +0.072 ns (route 12: -0.008 ns flat on one endpoint) | lane rebuild 2, top route 13 |
+| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.510 ns signed off; top flat +0.242 ns, sign-off +0.199 ns, passing at every corner and mode | lane rebuild 2, top route 14 |
+| Hold at ff | met | lane +0.066 ns signed off; top flat +0.064 ns, sign-off +0.062 ns (route 13: +0.074 ns flat) | lane rebuild 2, top route 14 |
 | Fabric clock | 20.0 ns, asynchronous | constrained, early sign-off passes | CI |
 | Scan shift | 40.0 ns | lane +28.2 ns setup, signed off | lane sign-off |
 | Uncertainty | 0.4 / 0.6 ns setup, 50 ps hold | in the constraints, sign-off `sdc` passes | lane sign-off |
-| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 97 on hclk; shift simulation passes through all 32 chains on top route 13 | `make signoff-scan` |
+| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 97 on hclk; shift simulation passes through all 32 chains on top route 14 | `make signoff-scan` |
 | Port budgets | clusters 5.3, vertices 6.0, candidates 6.7, AHB 10 ns | constrained at mean arrival, early sign-off passes | CI |
 | Clock pin | southwest corner | 24.7 um from the corner | top floorplan |
 | Outline | 1.5:1, square partitions | top 3052.10 x 2034.56 um; lane 687.24 x 685.44 um | top floorplan |
 | Partition utilization | 50% | 50.1% at floorplan, without fill or taps | `make signoff-physical` on lane rebuild 2 |
-| Top utilization | 45% of what SRAMs and halos leave | 45.0%, channels 33.12 um | `make signoff-physical` on top route 13 |
+| Top utilization | 45% of what SRAMs and halos leave | 45.0%, channels 33.12 um | `make signoff-physical` on top route 14 |
 | Plain channels | at most 40 um | 33.12 um | top floorplan |
 | Layers | lane met1 to met4, top met1 to met5 | as required | lane sign-off, top flow |
-| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.021% on the workload, signed off, and 0.166% at a pessimistic 97.3 mW; top 1.637% at a pessimistic 434.3 mW, and the `ir` check of sign-off passes on the workload | lane rebuild 2, `make signoff-physical` and sign-off on top route 13 |
-| Clock insertion delay | at most 6.0 ns | lane alone 2.49 ns mean at ss (plan 1.5 ns, missed, `runs/lane_rebuild.rst`); flat 5.934 ns at ss, met with 66 ps to spare (route 12: 6.031 ns, route 11: 5.992 ns, route 10: 6.203 ns); `hclk` 2.869 ns (route 11: 3.675 ns, route 9: 7.433 ns) | lane rebuild 2, top routes 13, 12, 11, 10, 9 |
-| Clock skew | at most 0.8 ns | lane alone 0.29 ns; flat 0.878 ns at ss, missed (0.339 ns at ff; route 12: 1.123 ns, route 11: 0.858 ns, route 10: 1.437 ns); `hclk` 0.250 ns (route 9: 3.500 ns) | lane rebuild 2, top routes 13, 12, 11, 10 |
-| Hold buffers | under 8% of cell area | lane 2.38%, top 5.18% (route 11: 2.32%) | `make signoff-physical` on lane rebuild 2 and top route 13 |
+| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.021% on the workload, signed off, and 0.166% at a pessimistic 97.3 mW; top 1.637% at a pessimistic 434.3 mW, and 0.553% in sign-off on the workload | lane rebuild 2, `make signoff-physical` and sign-off on top route 14 |
+| Clock insertion delay | at most 6.0 ns | lane alone 2.49 ns mean at ss (plan 1.5 ns, missed, `runs/lane_rebuild.rst`); flat 5.935 ns at ss, met with 65 ps to spare (route 13: 5.934 ns, route 12: 6.031 ns, route 10: 6.203 ns); `hclk` 2.861 ns (route 9: 7.433 ns) | lane rebuild 2, top routes 14, 13, 12, 10, 9 |
+| Clock skew | at most 0.8 ns | lane alone 0.29 ns; flat 0.744 ns at ss, met (0.285 ns at ff; route 13: 0.878 ns, route 11: 0.858 ns, route 10: 1.437 ns); `hclk` 0.229 ns (route 9: 3.500 ns) | lane rebuild 2, top routes 14, 13, 11, 10 |
+| Hold buffers | under 8% of cell area | lane 2.38%, top 5.08% (route 11: 2.32%) | `make signoff-physical` on lane rebuild 2 and top route 14 |
 | Latency | 32 cycles | 26 for a lone frame, 29 worst measured | bench `frames` |
 | Throughput | 300 Mclusters/s | 300.01 | bench `workload` |
 
@@ -59,13 +60,13 @@ lies further from the estimate.
 
 ## Status
 
-Release 1.0 (`doc/release.rst`): `SIGNOFF PASS dpf_lane` with 29 checks, and
-`SIGNOFF OPEN dpf_top` with 29 checks passing and antenna and electrical open;
-with the release bars (`make release`), `SIGNOFF PASS dpf_lane` and
-`SIGNOFF FAIL dpf_top` on the same two open checks, since nothing may be open
-at a release. The top is therefore not signed off. Of `make signoff`'s own
-scripts, only flat timing fails, on the clock skew of 0.878 ns against
-0.8 ns.
+Release 1.0 (`doc/release.rst`, top route 14): `make signoff` gives
+`SIGNOFF PASS dpf_lane` with 29 checks and `SIGNOFF OPEN dpf_top` with 29
+checks passing and antenna and electrical open, and every one of its own
+scripts passes, flat timing across both levels included. With the release
+bars (`make release`), the lane passes and the top fails on the same two open
+checks, since nothing may be open at a release. The top is therefore not
+signed off.
 
 RTL freeze: the RTL of both levels was frozen at commit `627d215`. One change
 followed, for a fault found after freeze: the AHB bridge took `hresetn`
@@ -77,11 +78,15 @@ reason from a report, a review finding or a failing test.
 
 Closed:
 
-* release 1.0 rebuilt from an empty build folder by `make layouts` in a clean
+* both levels rebuilt from an empty build folder by `make layouts` in a clean
   clone (169 minutes on 15 cores, eight threads a stage), identical to the
   databases of lane rebuild 2 and top route 13; `make signoff` now builds
   both levels, runs the sign-off command on each and then the project's
   scripts, and `make release` applies the release bars (`doc/release.rst`);
+* flat clock skew: the routed repair balances far-sink registers below a
+  clock gate as groups of their own (route 14: 0.744 ns at ss against 0.8,
+  route 13: 0.878 ns), with the insertion at 5.935 ns
+  (`runs/top_route14.rst`);
 * specification, interface, integration notes and review table (`doc/`);
   the AHB bridge's reset change after freeze (release on `hclk`, transfers
   in the first four edges held with wait states) was reviewed again from
@@ -110,8 +115,9 @@ Closed:
   routes (taking out or exchanging a late group's own delay cells), repairs
   hold, and ends with antenna diodes on the nearest free sites, in up to
   three passes in the second round (985 antenna nets on route 9, 52 on route
-  11, 4 on route 13); setup and hold meet in sign-off on route 13, and so do
-  the clock port skews and clock-pin slew at every corner;
+  11, 4 on route 13, 8 on route 14); setup and hold meet in sign-off on
+  routes 13 and 14, and so do the clock port skews and clock-pin slew at
+  every corner;
 * the west strip beside the west calibration SRAMs widened to 60 um, a
   three-stage clock trunk, and a buffer of its own for every gate and SRAM
   clock pin on a clock net over 400 um (review rows D1 to D7): route 13's
@@ -128,18 +134,13 @@ Closed:
 
 Open:
 
-* the top is not signed off. The release build (identical to top route 13)
-  gives `SIGNOFF OPEN dpf_top` with 29 checks passing: slack at every corner
-  and mode, clocks with clock-pin slew and both clock port skews, routing,
-  DRC, LVS and IR drop pass; open are slew at ss on 197 pins (worst 5.13 ns
-  on a repair buffer's input along the south edge), capacitance on 2 pins,
-  and 4 antenna nets (route 11: 179 pins and 52 nets) (`signoff/pending`,
-  `doc/release.rst`, `runs/top_route12.rst`, `runs/signoff.csv`);
-* flat clock skew 0.878 ns at ss on route 13 against 0.8 ns, with the
-  insertion at 5.934 ns, 66 ps inside its limit; the earliest registers are
-  far sinks below the ring SRAMs' capture gates, which are balanced with
-  their gate's group (as groups of their own, a trial padded one through
-  delay cells that the legalizer spread 700 um apart);
+* the top is not signed off. Top route 14 gives `SIGNOFF OPEN dpf_top` with
+  29 checks passing: slack at every corner and mode, clocks with clock-pin
+  slew and both clock port skews, routing, DRC, LVS and IR drop pass; open
+  are slew at ss on 184 pins (worst 5.13 ns on a repair buffer's input along
+  the south edge; route 13: 197), capacitance on 1 pin (route 13: 2), and 8
+  antenna nets (route 13: 4; the clock balance of route 14 rerouted about
+  1,470 nets) (`signoff/pending`, `doc/release.rst`, `runs/top_route14.rst`);
 * three rebuilds before route 8 stopped in their global route without
   converging: with the AHB bridge held in a strip at either end of the south
   row (routes 5 and 6), and with a driver every 400 um on long nets (route 7);
@@ -176,9 +177,9 @@ Known weaknesses:
   and SRAM nets crowding the gaps beside the southwest calibration SRAM and
   the ring SRAMs, is not removed, and fixed places for the bridge made it
   worse;
-* the Liberty models of `make handoff` miss flat timing by up to 0.26 ns at ss
-  on the 24 scan chains that pass through a lane (249 of 4,113 port figures
-  on top route 13, `runs/top_route13_handoff_check.txt`; route 8: 277),
+* the Liberty models of `make handoff` miss flat timing by up to 0.25 ns at ss
+  on the 24 scan chains that pass through a lane (245 of 4,113 port figures
+  on top route 14, `runs/top_route14_handoff_check.txt`; route 13: 249),
   because the lane's views take an ideal clock edge at its pin; every other
   port is within 20 ps; the merged GDS reads back with every cell resolved;
 * the lane's route SPEF still carries its date, so a new extraction of an
@@ -193,7 +194,7 @@ Known weaknesses:
   the south lanes and the rest over macros; and its repair sees long nets by
   their estimate, which is shorter than their routes, so 150 of the slew
   misses that its second round starts with stay (route 12);
-* 63 clock buffers and delay cells of top route 13 drive nothing (41
+* 63 clock buffers and delay cells of top routes 13 and 14 drive nothing (41
   `clk_split`, 3 `clk_far`, 19 `clkdelay`), while their inputs load clock
   nets. Moving a gate or SRAM clock pin up its tree (`raise_group` in
   `flow/top/clock.tcl`) leaves the buffer that it bypassed in place: 39 of
@@ -202,12 +203,17 @@ Known weaknesses:
   one by one). The tree builder's dummy loads (`clkload`) drive nothing by
   design;
 * the routed repair's hold margin of 100 ps in its second round took the
-  top's hold buffers from 2.32% (route 11) to 5.18% of its logic cells;
-* of `make signoff`, the flat timing script misses on route 13 on the
-  clock skew alone (0.878 ns); the four-state reset simulation (RTL and route
-  13's netlist), the scan shift through all 32 chains, hold buffers,
-  utilization, channels and IR drop pass on the rebuilt lane and route 13,
-  each with its failing case.
+  top's hold buffers from 2.32% (route 11) to 5.08% of its logic cells
+  (route 14);
+* the `clk_core` minimum clock-tree path of the top's Liberty model fell from
+  4.66 ns (route 13) to 2.82 ns at ss on route 14, near the lanes' clock
+  pins; not traced. The integration notes tell the chip to balance on the
+  flat figures;
+* every script of `make signoff` passes on route 14 (flat timing at both
+  corners and modes, four-state reset simulation of the RTL and the netlist,
+  scan shift through all 32 chains, hold buffers, utilization, channels and
+  IR drop), each with its failing case; on route 13 flat timing missed on the
+  clock skew alone (0.878 ns).
 
 ## Build and test
 
