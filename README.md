@@ -229,8 +229,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the testbench, coverage and mutants on both levels, the lane through
 global placement with its structural check, early sign-off of both levels, and
-the floorplan and scan check with the case that it must fail. It passed in 351 s
-on the build machine at commit `938bfa0`, from a clean clone with an empty
+the floorplan and scan check with the case that it must fail. It passed in 391 s
+on the build machine at commit `451b185`, from a clean clone with an empty
 home.
 
 `make layouts` builds both levels to GDS (`make lane-gds lane-views` and
