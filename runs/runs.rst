@@ -56,7 +56,7 @@ reach the stage that gives the figure.
    top route 13            top    final             +0.225      0.00      +0.074    78        0      311,745      top_route12.rst
    clean rebuild, lane     lane   final             +1.510      0.00      +0.066    0         0      264,786      release_1_0.txt
    clean rebuild, top      top    final             +0.225      0.00      +0.074    78        0      311,745      release_1_0.txt
-   top route 14            top    final             +0.242      0.00      +0.064    78        0      311,470      top_route14.rst
+   top route 14            top    final             +0.242      0.00      +0.064    78        0      311,475      top_route14.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
