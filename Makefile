@@ -96,16 +96,23 @@ signoff-lane:
 signoff-top: signoff-lane
 	signoff run signoff/dpf_top.toml -j $(SIGNOFF_JOBS)
 
-# The release bars, on both levels, once make signoff and make handoff are done
+# The release bars, on both levels, once make signoff and make handoff are
+# done, and the record of every stage output
 release:
-	@$(MAKE) --no-print-directory -k -j1 release-lane release-top
+	@$(MAKE) --no-print-directory -k -j1 release-lane release-top stage-record
 
-.PHONY: release-lane release-top
+.PHONY: release-lane release-top stage-record
 release-lane:
 	signoff run signoff/dpf_lane.toml --release -j $(SIGNOFF_JOBS)
 
 release-top: release-lane
 	signoff run signoff/dpf_top.toml --release -j $(SIGNOFF_JOBS)
+
+# Checksum and run time of each level's stage outputs, so that a rebuild can
+# be compared stage by stage
+STAGE_RECORD ?= runs/release_stages.txt
+stage-record:
+	scripts/stage_record.sh $(LANE) $(TOP) $(HANDOFF) $(STAGE_RECORD)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

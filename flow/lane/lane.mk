@@ -138,7 +138,7 @@ $(LANE)/final.odb: $(LANE)/final.sum
 # KLayout finds the LEFs of its technology file relative to the DEF, so the
 # copy is written beside the DEF
 LANE_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
-$(LANE)/final.gds: $(LANE)/final.odb
+$(LANE)/final.gds: $(LANE)/final.odb flow/common/gds_dates.py
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sky130hd.lyt \
 	  --output $(LANE)/klayout.lyt --reference-dir $(LANE) \
 	  --lef-files $(LANE_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(LANE_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
@@ -147,6 +147,7 @@ $(LANE)/final.gds: $(LANE)/final.odb
 	  -rd in_files=$(LANE_PLATFORM)/gds/sky130_fd_sc_hd.gds -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(LANE)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/gds.log 2>&1 || { tail -5 $(LANE)/gds.log; exit 1; })
 	@if grep -E "ERROR|WARN" $(LANE)/gds.log; then echo "lane gds: see $(LANE)/gds.log"; exit 1; fi
+	@$(PYTHON) flow/common/gds_dates.py $@ || { rm -f $@; exit 1; }
 
 # Routed timing in each sign-off mode, one corner a session on extracted
 # parasitics. The summary carries the lane's clock latency into the top's

@@ -15,6 +15,7 @@ set rules [dict get {slow max fast min} $lane_corners]
 define_process_corner -ext_model_index 0 $rules
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 write_spef $lane_dir/final.$lane_corners.spef
+exec sed -i {1,10s/^\*DATE .*/*DATE "0"/} $lane_dir/final.$lane_corners.spef
 read_spef $lane_dir/final.$lane_corners.spef
 
 set mode [lindex [split [file tail $::env(LANE_SDC)] .] 1]

@@ -16,6 +16,7 @@ if {$::env(LANE_VIEW_DB) eq "final"} {
   define_process_corner -ext_model_index 0 $rules
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
   write_spef $lane_dir/views/dpf_lane_$corner.spef
+  exec sed -i {1,10s/^\*DATE .*/*DATE "0"/} $lane_dir/views/dpf_lane_$corner.spef
   read_spef $lane_dir/views/dpf_lane_$corner.spef
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

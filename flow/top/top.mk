@@ -124,17 +124,18 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TOP_GDS_IN   := $(TOP_PLATFORM)/gds/sky130_fd_sc_hd.gds \
                 $(foreach m,$(TOP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds) \
                 build/lane/final.gds
-$(TOP)/final.gds: $(TOP)/final.odb build/lane/final.gds
+$(TOP)/final.gds: $(TOP)/final.odb build/lane/final.gds flow/common/gds_dates.py
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sky130hd.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(abspath $(TOP)) \
 	  --lef-files $(TOP_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(TOP_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	  $(abspath $(TOP_SRAM_LEFS) $(TOP_LANE_LEF))
 	@echo "top gds"
-	@klayout -zz -rd design_name=dpf_top -rd in_def=$(TOP)/final.def \
+	@/usr/bin/time -f "gds: %e s, %M kB" -o $(TOP)/logs/gds.time klayout -zz -rd design_name=dpf_top -rd in_def=$(TOP)/final.def \
 	  -rd in_files="$(abspath $(TOP_GDS_IN))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
 	  || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 	@if grep -E "ERROR|WARN" $(TOP)/logs/gds.log; then echo "top gds: see $(TOP)/logs/gds.log"; exit 1; fi
+	@$(PYTHON) flow/common/gds_dates.py $@ || { rm -f $@; exit 1; }
 
 # Routed timing in each sign-off mode, one corner a session
 TOP_MODES := func shift
