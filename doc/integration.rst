@@ -253,6 +253,57 @@ the netlists and every lane copy's parasitics, one corner a session:
      read_spef -path $engine/$lane build/handoff/dpf_lane.slow.spef
    }
 
+Each model gives ``clk_core`` and ``hclk`` a ``min_clock_tree_path`` and a
+``max_clock_tree_path``, the earliest and latest arrival at a clock sink
+inside the block, from an ideal edge at the pin and without derates. A lane
+counts as the arrival at its clock pin plus the tree of the lane's Liberty
+view, whose shortest and longest paths take 1.93 and 2.22 ns at ss. The
+rising-edge figures of ``clk_core`` are compared below with the earliest and
+latest register of flat timing under the same conditions (top route 14, ns).
+
+.. table:: ``clk_core`` clock-tree paths against flat timing, top route 14
+
+   ======  =========  ========  =========  ========
+   Corner  Model min  Flat min  Model max  Flat max
+   ======  =========  ========  =========  ========
+   ss      4.748      4.791     5.535      5.535
+   tt      2.650      2.650     3.070      3.070
+   ff      1.737      1.737     2.022      2.022
+   ======  =========  ========  =========  ========
+
+Every other clock-tree figure of both clocks is within 1 ps of flat timing.
+At ss the model's minimum is the earliest register of ``u_lane1`` as the
+lane's view places it, 1.93 ns behind the lane's clock pin (2.82 ns). The
+view's tree was characterized with an ideal edge at that pin, while the top
+delivers 0.53 to 0.59 ns of slew there. Flat timing therefore puts that
+register 0.23 ns later, and the block's earliest register is
+``u_vertex_ring.ring_write_addr[0]``, so the model's minimum is 0.04 ns early.
+The slow model of release 1.0 was written before the lanes' trees were
+counted and gives 2.82 ns, the arrival at ``u_lane1/clk_core`` alone.
+
+The port budgets count from a reference register near the mean clock arrival
+(section 3), and that mean depends on how the lanes are read. With the lanes
+as their Liberty views, as in the hand-off SDC, the flow's final report and
+sign-off, the mean is taken over the top's own 4,249 registers (5.274 ns at
+ss, midway between early and late). Flat timing also counts the lanes'
+10,780 registers, which gives 5.236 ns, and picks a register inside a lane.
+Its budgets therefore start earlier, and the worst setup path at ss, from
+``clu0_data[2]`` to the clock gate ``u_config.u_port_gate.u_cell_clone2``,
+has 0.04 ns more slack. The figures of top route 14 are given below.
+
+.. table:: Setup slack at ss by the reading of the lanes, top route 14
+
+   ==================  ==============  ====================================  ============  ======
+   Timing              Lanes           Reference register of ``clk_core``    Late arrival  Slack
+   ==================  ==============  ====================================  ============  ======
+   flow final report   Liberty views   ``u_sorter.g_queue[0].frame_q[160]``  5.539         +0.200
+   sign-off            Liberty views   ``u_sorter.g_queue[0].frame_q[160]``  5.541         +0.199
+   flat timing         netlists, SPEF  ``u_lane2/u_match.s17_key[86]``       5.498         +0.242
+   ==================  ==============  ====================================  ============  ======
+
+The hand-off SDC picks its register at all three corners at once, which
+gives ``u_config.cal_wdata[25]$_DFF_P_`` (section 3).
+
 7 Known weaknesses
 ==================
 
@@ -278,11 +329,11 @@ faults of the views are listed below with their figures.
    Model of lane chains  hand-off check, top route 14  ``scan_in`` and ``scan_out`` 0 to 23 off by up to 0.25 ns at
                                                        ss (0.11 ns at tt, 0.05 ns at ff), 245 of 4,113 port figures.
                                                        Every other port is within 20 ps.
-   Model clock paths     hand-off views, top route 14  ``clk_core`` has a ``max_clock_tree_path`` of 5.53 ns and a
-                                                       ``min_clock_tree_path`` of 2.82 ns at ss (rise, 4.38 ns
-                                                       fall), near the lanes' clock pins (2.80 to 2.83 ns early),
-                                                       while flat timing puts the top's own registers between
-                                                       4.91 ns (earliest mean) and 5.94 ns (latest late arrival)
+   Model clock paths     hand-off views, top route 14  The slow model of release 1.0 gives ``clk_core`` a
+                                                       ``min_clock_tree_path`` of 2.82 ns (rise), the arrival at
+                                                       ``u_lane1/clk_core`` without the lane's own tree. Written
+                                                       again it gives 4.748 ns, 0.04 ns below flat timing
+                                                       (section 6)
    Scan pins untimed     constraints                   ``scan_en`` and ``test_mode`` held by case analysis in both
                                                        modes, no at-speed capture timed
    Reset in simulation   testbench                     ``test_mode`` held high for the first 2 ns of reset
@@ -293,11 +344,10 @@ with an ideal clock edge at the lane's clock pin, while the top delivers 0.53
 to 0.59 ns of slew there at ss. The model is optimistic in hold on most of
 those ``scan_in`` pins, in setup on some of them at each corner, and in the
 latest output time on those ``scan_out`` pins, so they must be timed flat or
-given 0.25 ns of margin at ss. The models' clock-tree paths at ``clk_core``
-do not describe the block's tree (on top route 13 the minimum was 4.66 ns at
-ss; on route 14 it falls to the lanes' clock pins, not traced), so the chip's
-tree must be balanced on the flat figures of section 2. Only the flow times
-``scan_en`` (three core periods for setup), so the chip must time its own
-``scan_en`` distribution. The testbench holds ``test_mode`` high while both
+given 0.25 ns of margin at ss. The minimum clock-tree path of the release
+1.0 slow model leaves out the lanes' trees, so the chip's tree must be
+balanced on the flat figures of section 2 or on a model written again. Only
+the flow times ``scan_en`` (three core periods for setup), so the chip must
+time its own ``scan_en`` distribution. The testbench holds ``test_mode`` high while both
 resets are asserted, so that a reset synchronizer that powers up low still
 gets a reset edge, and a chip-level simulation needs the same.

@@ -10,10 +10,16 @@ read_timing_views $corner
 read_db $::env(TOP_BUILD)/final.odb
 set ::clock_tree_built 1
 
-# The timer sees extracted parasitics only through a SPEF. The SDC goes first,
-# since a load set after the SPEF is timed wrongly until it is read again.
+# The timer sees extracted parasitics only through a SPEF. It is read before
+# the SDC, because the SDC picks the port budgets' reference register from
+# the clock arrivals it sees. With the SDC first, the tree was measured
+# without wires, and the register picked arrived 0.14 ns after the mean at ss
+# on top route 14. The SPEF is read again after the SDC, since a load set
+# after the SPEF is timed wrongly until then.
+set spef $::env(TOP_BUILD)/final.$corner.spef
+read_spef $spef
 read_sdc $::env(TOP_SDC)
-read_spef $::env(TOP_BUILD)/final.$corner.spef
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 set mode [lindex [split [file tail $::env(TOP_SDC)] .] 1]
