@@ -731,12 +731,35 @@ east edge across the spine, beside the candidate pins, since the lanes' test
 pins and the core reset synchronizer are on the spine. ``scan_en`` and
 ``test_mode`` are buffered at their pins.
 
+Every SRAM input pin is driven by a cell beside it. Address pins get a chain
+of a ``buf_8``, an ``inv_16`` and a ``clkinv_16`` for their 0.04 ns slew
+limit, and write data pins a ``buf_4``, so that the net into the pin stays a
+few microns long and the long net ends on a cell gate that a diode can
+protect. Port 0 of a calibration SRAM has its data, mask and most address
+pins on the SRAM's outer side and its select, write enable and clock at the
+end away from the spine, so all of them lie along one column: the west
+margin, or the gap east of the SRAM. Address, write data and write enable go
+to all four SRAMs, and each SRAM has a select of its own. Each SRAM's share
+of such a net is driven by a ``buf_8`` at the spine end of that column, and the configuration registers that drive those
+nets stand in the middle of the spine, between the four columns. A net then
+runs along the spine and down each column, where there are rows for its
+repair buffers. Buffered along its Steiner tree instead, it ran straight
+across the lanes, and the legalizer moved its buffers up to 400 um, to the
+ends of the channel and along the strips under the lanes. For the same
+reason the read data capture registers stand beside their SRAM pins, and
+every cell is made legal before the placement repair buffers its nets. A
+gate that the placer leaves over the south lanes or in the strip under them,
+and that reaches an AHB bridge register through nets of at most 16 pins
+(clock nets aside) and other such gates, goes into the bridge's gap at its
+own height.
+
 Each lane input is driven inside the lane by one ``buf_4`` at its
 pin, and the lane's abstract gives every pin the gate and diffusion areas on
 its net, so the top's antenna check sees the gates that its wires end on.
 
 Utilization is read at the floorplan, from the synthesized cells with their
-scan flops, before the clock tree, repair buffers and decap cells are added.
+scan flops, before the clock tree, SRAM pin drivers, repair buffers and decap cells are
+added.
 A lane fills 50% of its core. The top's own cells and the four lane footprints
 fill 45% of the core area that the SRAMs and their 5 um halos leave free.
 
@@ -778,7 +801,8 @@ registers, first on placement estimates, again on the global routes, and last
 on the extracted parasitics of the detailed routes, in both rounds of the
 routed repair. The first round pads to 0.1 ns before the lane registers, since
 its delay cells are measured without parasitics on their own new nets. A gate or SRAM pin that would still come later is moved up its
-tree at the tree stage (up to four moves) and once more on the global routes.
+tree at the tree stage (up to four moves) and once more on the global routes,
+and a tree cell that such a move leaves without a load is removed.
 All balancing is done at the slow corner, and hold is read flat at the fast
 one. In both rounds of the routed repair, a group that the routes made late
 loses delay cells of its own, nearest the group first, as long as it stays

@@ -491,9 +491,28 @@ proc latest_register_group {means} {
   return $latest
 }
 
+# A buffer or delay cell with nothing left to drive goes, with its output
+# net, and so in turn does the cell above it
+proc remove_unloaded {inst} {
+  while {[regexp {buf|dly} [[$inst getMaster] getName]]} {
+    set input  [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} return
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} return
+    set upper [$input getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} return
+    set inst [[$upper getFirstOutput] getInst]
+  }
+}
+
 # Moves a late group one buffer up its tree: its pad pin goes onto the input
-# net of the tree buffer that drives it. Returns 0 where no tree buffer drives
-# the pin.
+# net of the tree buffer that drives it, and that buffer goes if the pin was
+# its last load. Returns 0 where no tree buffer drives the pin.
 proc raise_group {pad {release 0}} {
   set iterm  [sta::sta_to_db_pin [get_pins $pad]]
   set driver [[$iterm getNet] getFirstOutput]
@@ -504,6 +523,7 @@ proc raise_group {pad {release 0}} {
   }
   $iterm disconnect
   $iterm connect $upper
+  remove_unloaded [$driver getInst]
   return 1
 }
 

@@ -5,8 +5,10 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] constrain.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 read_timing_views {slow fast}
 read_db $::env(TOP_BUILD)/cts.odb
+set known [instance_locations]
 set lane_insertion [read_lane_insertion $::env(TOP_LANE_CLOCK)]
 set ::clock_tree_built 1
 constrain_top
@@ -53,8 +55,12 @@ set_global_routing_layer_adjustment met3-met5 0.15
 
 set reports $::env(TOP_BUILD)/reports
 set congestion $reports/global_route.congestion.rpt
+file delete -force $congestion
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $congestion
+if {[file exists $congestion]} {
+  file copy -force $congestion $reports/global_route_first.congestion.rpt
+}
 estimate_parasitics -global_routing
 report_top_timing global_route_first
 report_insertion clk_core $reports/global_route_first.clock.txt
@@ -78,12 +84,27 @@ set target [lane_target $means]
 set trim   [expr {max(0.0, [latest_register_group $means] - $target)}]
 global_route -start_incremental
 estimate_parasitics -placement
+set routed_means $means
+set estimated [group_means]
 set means  [raise_late_groups $means $target 0.1]
 # The moves are made in the database, outside the resizer, which then found
 # the parasitics inconsistent on its next buffer (EST-0104) until they were
 # estimated again, as the tree stage does after its own moves
 estimate_parasitics -placement
 set means  [keep_long_pins $means 400]
+
+# A raised pin also loads the net that it joins, which delays every other
+# group below that net. Each group's mean on the global routes therefore
+# moves by the change of its mean on placement estimates across the moves.
+# Corrected at the moved pins alone, the clock gate of u_sorter's second
+# queue came 1.2 ns after the target once padded (6.25 ns against 5.05 ns on
+# the global routes of top route 15's first trial).
+set moved  [group_means]
+dict for {group entry} $moved {
+  if {![dict exists $estimated $group] || ![dict exists $routed_means $group]} continue
+  set shift [expr {[lindex $entry 1] - [lindex [dict get $estimated $group] 1]}]
+  dict set means $group [list [lindex $entry 0] [expr {[lindex [dict get $routed_means $group] 1] + $shift}]]
+}
 
 # On the global routes of the run before, the lanes were the earliest groups
 # (4.92 to 4.96 ns) and the top's groups came up to 0.63 ns after them, the
@@ -139,42 +160,12 @@ puts [format "CLOCK %d delay cells in %d groups to %.3f ns on the global routes"
 # connect to, among them _16178_ and _16179_ of the same decode. Such a gate
 # goes to that median, and the legalizer below finds it a site nearby.
 set block [ord::get_db_block]
-set strays 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isCore] || [$inst isFixed] || [$inst findITerm CLK] ne "NULL"
-      || [regexp {buf|inv|dly|diode|conb|tap|decap|fill} [$master getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} continue
-      lassign [$other getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-  }
-  if {[llength $xs] < 2} continue
-  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  lassign [$inst getLocation] x y
-  if {abs($x - $median_x) + abs($y - $median_y) > 300000} {
-    $inst setLocation $median_x $median_y
-    puts "ECO [$inst getName] moved from ($x, $y) to the median of its pins ($median_x, $median_y)"
-    incr strays
-  }
-}
-puts "ECO $strays stray gates moved"
+puts "ECO [move_strays 300] stray gates moved"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set before [instance_locations]
 detailed_placement -max_displacement {1500 1000}
+report_displacement balance $before $known 50
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_top_timing global_route_balanced
@@ -187,23 +178,43 @@ report_insertion clk_core $reports/global_route_balanced.clock.txt
 # hold are repaired again on the global routes, with a smaller hold margin.
 # The SRAM pin drivers' inner nets stay as placed: the hold repair stopped on
 # a buffer for a chain's first stage, whose loads are all kept (RSZ-3009).
-set_dont_touch [get_nets sram_drive_*_out]
-repair_design
+set_dont_touch [get_nets {sram_drive_*_out sram_data_*_out}]
+# Slew and capacitance are repaired here with margins from top route 14:
+# on its nets over 300 um, the extracted slew came out 1.37 times the slew
+# on the global routes at the 90th percentile and the wire capacitance 1.34
+# times (runs/top_route14_gr_ratio.txt). A 40% slew margin keeps about 99%
+# of those nets under the limit once extracted.
+repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
 # Legal placement of the new cells, and routes for the nets that it moved
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set before [instance_locations]
 detailed_placement -max_displacement {1500 1000}
-# The first route leaves some overflow to the detailed router, so the
-# incremental one must allow it too (GRT-0232)
+report_displacement repair $before $known 50
+# The router writes its congestion report only when a route ends with
+# overflow, which the incremental route must allow (GRT-0232)
+file delete -force $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
-# When the incremental route ends with overflow, the router reports no
-# routes to the antenna checker (ANT-0008), so the legal placement is routed
-# once more in full, with the overflow allowed as before
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion
+# With overflow left, the router reports no routes to the antenna checker
+# (ANT-0008), so the legal placement is then routed once more in full
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  puts "GRT overflow after the incremental route, routed again in full"
+  file delete -force $congestion
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion
+}
+set overflow 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+    incr overflow $count
+  }
+  close $report
+}
+puts "GRT overflow left to the detailed route: $overflow"
 
 global_connect
 check_placement -verbose

@@ -3,8 +3,10 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 read_timing_views slow
 read_db $::env(TOP_BUILD)/pdn.odb
+set known [instance_locations]
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 
@@ -20,6 +22,62 @@ set dbu   [$block getDefUnits]
 global_placement -skip_io -density 0.6
 source [file join [file dirname [info script]] pins.tcl]
 global_placement -timing_driven -density 0.6
+
+# The timing-driven placer keeps the buffers of its own repair, where it had
+# them. Cells moved below leave such buffers behind: on top route 14 the
+# bridge register of ahb_hrdata[1], 20 um from its pin, drove a chain along
+# the south edge to x 1,980 um and back, and buffers between the SRAMs' read
+# data pins and their capture registers kept those registers from moving.
+# Every placer buffer on a moved cell's nets goes, and the repair below
+# buffers those nets again from the final places.
+set placer_made [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    dict set placer_made [$inst getName] 1
+  }
+}
+
+proc placer_buffers {iterm} {
+  global placer_made
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
+    return $found
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$other eq $iterm || ![dict exists $placer_made [$inst getName]]} continue
+    lappend found [$inst getName]
+    foreach next [$inst getITerms] {
+      if {$next ne $other && [$next getSigType] ni {POWER GROUND}} {
+        lappend found {*}[placer_buffers $next]
+      }
+    }
+  }
+  return $found
+}
+
+proc remove_placer_buffers {iterms label} {
+  set names {}
+  foreach iterm $iterms {
+    lappend names {*}[placer_buffers $iterm]
+  }
+  set names [lsort -unique $names]
+  puts "place: [llength $names] buffers of the placer's repair taken out, $label"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
+proc signal_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
 
 # The core reset synchronizer goes to the channel's north mouth, where its
 # output fans out over the spine. Placed beside the reset pin at the south
@@ -40,19 +98,56 @@ foreach inst [$block getInsts] {
 # channel east of u_lane2 and seven beyond u_lane3 on top route 9, up to
 # 1.6 mm from the hclk pin (hclk port skew 3.02 ns, through a far-sink
 # buffer). Every bridge cell east of u_lane2's west edge and south of the
-# spine goes to the gap at its own height.
+# spine goes to the gap at its own height, and so does every gate there that
+# shares a net with a bridge register: the read data multiplexer stood over
+# u_lane3 with its registers, and left there, its legal places at the
+# channel's south end sent its nets along the strip under u_lane2.
 set lane2_box [[$block findInst u_lane2] getBBox]
-set bridge_moved 0
+proc over_south_lanes {inst} {
+  global lane2_box
+  lassign [$inst getLocation] x y
+  return [expr {$x + [[$inst getMaster] getWidth] > [$lane2_box xMin] && $y < [$lane2_box yMax]}]
+}
+set bridge_cells [dict create]
+set frontier {}
 foreach inst [$block getInsts] {
-  if {![string match u_ahb_bridge.* [$inst getName]]} continue
+  if {[string match u_ahb_bridge.* [$inst getName]]} {
+    dict set bridge_cells [$inst getName] 1
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {![dict exists $bridge_cells [$cell getName]] && [[$cell getMaster] isCore] && [over_south_lanes $cell]} {
+          dict set bridge_cells [$cell getName] 1
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set bridge_moved 0
+set bridge_iterms {}
+foreach name [dict keys $bridge_cells] {
+  set inst [$block findInst $name]
+  if {![[$inst getMaster] isCore] || [$inst isFixed]} continue
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
-  if {$x + $width > [$lane2_box xMin] && $y < [$lane2_box yMax]} {
+  if {[over_south_lanes $inst]} {
     $inst setLocation [expr {[$lane2_box xMin] - 20 * $dbu - $width}] $y
+    lappend bridge_iterms {*}[signal_iterms $inst]
     incr bridge_moved
   }
 }
 puts "place: $bridge_moved AHB bridge cells moved into the southwest gap"
+remove_placer_buffers $bridge_iterms "AHB bridge"
 
 # ============================================================================
 # Scan chains
@@ -81,6 +176,13 @@ set db     [ord::get_db]
 set chain  {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
 set halo   5.0
 
+# Each write data pin gets a buffer beside it as well, where a chain's last
+# stage would stand. Its net into the pin then stays a few microns long, and
+# the long net from the configuration block ends on a cell, which a diode can
+# protect. On top route 14 two met4 runs into calibration data pins broke
+# the antenna ratio, and a ring SRAM's read data pin saw 31 fF.
+set data_buffer {sky130_fd_sc_hd__buf_4}
+
 # Lower left corner for a stage of a chain: along the pin's normal, the last
 # stage nearest the macro. On a vertical edge the stages follow each other in
 # the pin's row, on a horizontal edge in the rows beyond the halo.
@@ -108,6 +210,7 @@ proc beside_pin {inst iterm master stage} {
 
 set driven 0
 set kept {}
+set chain_heads [dict create]
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
     continue
@@ -115,7 +218,16 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin_name [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {![regexp {^(addr[01]|wmask0)\[} $pin_name] || $net eq "NULL"} {
+    if {[regexp {^(addr[01]|wmask0)\[} $pin_name]} {
+      set stages [list 0 $chain]
+      set prefix sram_drive
+    } elseif {[regexp {^din0\[} $pin_name]} {
+      set stages [list 2 $data_buffer]
+      set prefix sram_data
+    } else {
+      continue
+    }
+    if {$net eq "NULL"} {
       continue
     }
     set constant 0
@@ -130,11 +242,12 @@ foreach inst [$block getInsts] {
 
     $iterm disconnect
     set input $net
-    set step 0
-    foreach master_name $chain {
+    lassign $stages step masters
+    set first 1
+    foreach master_name $masters {
       set master [$db findMaster $master_name]
-      set stage  [odb::dbInst_create $block $master "sram_drive_${driven}_$step"]
-      set output [odb::dbNet_create $block "sram_drive_${driven}_${step}_out"]
+      set stage  [odb::dbInst_create $block $master "${prefix}_${driven}_$step"]
+      set output [odb::dbNet_create $block "${prefix}_${driven}_${step}_out"]
       foreach stage_pin [$stage getITerms] {
         if {[$stage_pin isInputSignal]} {
           $stage_pin connect $input
@@ -144,7 +257,11 @@ foreach inst [$block getInsts] {
       }
       $stage setLocation {*}[beside_pin $inst $iterm $master $step]
       $stage setPlacementStatus PLACED
-      if {$step > 0} {
+      if {$first} {
+        dict set chain_heads [$stage getName] [list $inst $pin_name]
+        set first 0
+      }
+      if {$step > 0 && $prefix eq "sram_drive"} {
         lappend kept [$stage getName]
       }
       set input $output
@@ -155,6 +272,91 @@ foreach inst [$block getInsts] {
   }
 }
 puts "sram pins: $driven driver chains"
+
+# ============================================================================
+# Calibration SRAM port 0 taps
+# ============================================================================
+# Each configuration net goes to the same port 0 pin of all four calibration
+# SRAMs, and those pins face the west margin or the gap east of the SRAM,
+# far from the spine. The repair buffered such a net along its Steiner tree,
+# straight across the lanes, and the legalizer took the buffers up to 400 um
+# to the channel's ends or along the strips under the lanes. Each SRAM's
+# share of such a net gets a buffer of its own at the spine end of the
+# column that its pins face, so that the net runs along the spine and each
+# branch down its column, where there are rows. The registers that drive
+# the nets go to the middle of their taps.
+set core_box [$block getCoreArea]
+proc tap_point {sram} {
+  global dbu core_box block
+  set box [$sram getBBox]
+  set centre_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  if {[$box xMin] < $centre_x} {
+    set x [expr {([$core_box xMin] + [$box xMin]) / 2}]
+  } else {
+    set x [expr {[$box xMax] + 25 * $dbu}]
+  }
+  set spine_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+  if {[$box yMin] > $spine_y} {
+    set y [expr {[$box yMin] - 8 * $dbu}]
+  } else {
+    set y [expr {[$box yMax] + 8 * $dbu}]
+  }
+  return [list $x $y]
+}
+
+set port0_loads {}
+dict for {head entry} $chain_heads {
+  lassign $entry sram pin_name
+  if {[string match u_cal* [$sram getName]] && [regexp {^(addr0|din0)\[} $pin_name]} {
+    lappend port0_loads [list $sram [[$block findInst $head] findITerm A]]
+  }
+}
+foreach sram [$block getInsts] {
+  if {![string match u_cal*.u_macro [$sram getName]]} continue
+  foreach pin_name {csb0 web0} {
+    set iterm [$sram findITerm $pin_name]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend port0_loads [list $sram $iterm]
+    }
+  }
+}
+remove_placer_buffers [lmap load $port0_loads {lindex $load 1}] "calibration port 0"
+
+set shares [dict create]
+foreach load $port0_loads {
+  lassign $load sram iterm
+  dict lappend shares [[$iterm getNet] getName] [list $sram "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set taps 0
+set tap_drivers {}
+dict for {net_name loads} $shares {
+  set by_sram [dict create]
+  foreach load $loads {
+    dict lappend by_sram [lindex $load 0] [lindex $load 1]
+  }
+  set points {}
+  dict for {sram pins} $by_sram {
+    lassign [tap_point $sram] x y
+    lappend points [list $x $y]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name sram_tap -net_name sram_tap_net \
+      -load_pins [get_pins $pins] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr taps
+  }
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] && [llength $points] > 1} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    [$driver getInst] setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+    lappend tap_drivers {*}[signal_iterms [$driver getInst]]
+  }
+}
+puts "sram pins: $taps port 0 taps on [dict size $shares] nets"
+remove_placer_buffers $tap_drivers "tap drivers"
 
 # Supplies first: a dont_touch cell is skipped by global_connect
 global_connect
@@ -181,33 +383,57 @@ proc outside_pin {inst iterm} {
   return [list $x $y]
 }
 
-set moved 0
+set read_iterms {}
 foreach inst [$block getInsts] {
-  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    lassign [outside_pin $inst $iterm] x y
-    foreach load [$net getITerms] {
-      set register [$load getInst]
-      if {[$load isInputSignal] && [[$register getMaster] isSequential]} {
-        $register setLocation $x $y
-        incr moved
+  if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend read_iterms $iterm
       }
     }
   }
 }
+remove_placer_buffers $read_iterms "SRAM read data"
+
+set moved 0
+set capture_iterms {}
+foreach iterm $read_iterms {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [outside_pin [$iterm getInst] $iterm] x y
+  foreach load [$net getITerms] {
+    set register [$load getInst]
+    if {[$load isInputSignal] && [[$register getMaster] isSequential]} {
+      $register setLocation $x $y
+      lappend capture_iterms {*}[signal_iterms $register]
+      incr moved
+    }
+  }
+}
 puts "sram pins: $moved capture registers moved beside their outputs"
+remove_placer_buffers $capture_iterms "capture registers"
+
+# The placer left cells over the lanes' footprints and in the strips beside
+# them, up to 335 um from the nearest row: AHB bridge gates over u_lane3,
+# whose legal places at the channel's south end then drove nets along the
+# strip under u_lane2. Gates far from their pins go to the median of those
+# pins, and every cell is made legal before the repair, so that it buffers
+# each net from where its cells will stand.
+puts "place: [move_strays 150] stray gates moved"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set before [instance_locations]
+detailed_placement -max_displacement {1500 1000}
+report_displacement placer $before $known 50
 
 # ============================================================================
 # Electrical repair
 # ============================================================================
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+# Without a cell named, buffer_ports took the smallest buffer in area, a
+# clkdlybuf4s15_1 delay cell
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # buffer_ports skips inputs under case analysis, and on top route 9 the
 # scan_en pin still drove bridge registers and repair buffers directly, at
 # 2.03 ns of slew. scan_en and test_mode get an input buffer at their pin
@@ -243,9 +469,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Repair can leave a buffer deep inside a lane's footprint, a few hundred
 # microns from the nearest free row
+set before [instance_locations]
 detailed_placement -max_displacement {1500 1000}
 optimize_mirroring
 check_placement -verbose
+report_displacement place $before $known 50
 
 # ============================================================================
 # Reports

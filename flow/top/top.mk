@@ -92,10 +92,10 @@ endef
 
 $(eval $(call top_stage,floorplan,$(TOP)/synth.v $(TOP_LANE_LEF) $(TOP_SRAM_LEFS) $(TOP_FLOW)/pins.tcl flow/common/scan_swap.tcl))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb))
-$(eval $(call top_stage,place,$(TOP)/pdn.odb $(TOP_SDC_ALL) $(TOP_FLOW)/pins.tcl flow/common/scan_stitch.tcl))
+$(eval $(call top_stage,place,$(TOP)/pdn.odb $(TOP_SDC_ALL) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/legalize.tcl flow/common/scan_stitch.tcl))
 $(eval $(call top_stage,groute,$(TOP)/place.odb $(TOP_SDC_ALL) flow/common/picture.py))
 $(eval $(call top_stage,cts,$(TOP)/place.odb $(TOP_SDC_ALL) $(TOP_LANE_LIBS_FAST) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl))
-$(eval $(call top_stage,global_route,$(TOP)/cts.odb $(TOP_SDC_ALL) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl))
+$(eval $(call top_stage,global_route,$(TOP)/cts.odb $(TOP_SDC_ALL) $(TOP_LANE_CLOCK) $(TOP_FLOW)/constrain.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/legalize.tcl))
 $(eval $(call top_stage,route,$(TOP)/global_route.odb))
 
 # The routed repair reads each corner's parasitics of the route, extracted
