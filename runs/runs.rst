@@ -57,6 +57,8 @@ reach the stage that gives the figure.
    clean rebuild, lane     lane   final             +1.510      0.00      +0.066    0         0      264,786      release_1_0.txt
    clean rebuild, top      top    final             +0.225      0.00      +0.074    78        0      311,745      release_1_0.txt
    top route 14            top    final             +0.242      0.00      +0.064    78        0      311,475      top_route14.rst
+   top trial 22            top    global route      -0.076      -0.08     -1.039    0         -      -            top_route15.rst
+   top route 15            top    final             +0.084      0.00      +0.079    37        0      312,780      top_route15.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -103,3 +105,11 @@ those of lane rebuild 2 and top route 13, the tree stage's included, so the
 figures are the same (``release_1_0.txt``). Top route 14 reran the routed
 repair on those routes and is the layout of release 1.0; it is timed flat
 like route 13, and its area is sign-off's cell area.
+
+Top trial 22 is the first start of route 15, with the clock balance of the
+global route stage corrected at the moved pins alone; its figures are the
+global route stage's last, on its estimates, and its overflow that of its
+first route. Top route 15 was built outside make from route 14's netlist,
+floorplan and grid; it is timed flat like route 14, its overflow is that of
+its first global route (3 after the second), and its area is sign-off's cell
+area.

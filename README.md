@@ -26,7 +26,10 @@ database to lane rebuild 2 (`runs/lane_rebuild.rst`) and top route 13
 then made top route 14 on those routes (`runs/top_route14.rst`), and
 `make signoff` (at `c560625`) and `make release` (at `5058c68`) judged it. Where
 route 13, route 11 (commit `0476678`), route 10 (`b44f8e3`) or route 4 (flow
-of `99c9cfa`, earlier lane) did better, its figure is given too.
+of `99c9cfa`, earlier lane) did better, its figure is given too. Top route 15,
+built after the release from the placement and global route of commit
+`e9d90dc`, is not released; its figures are in `runs/top_route15.rst` and in
+the status below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,6 +71,16 @@ bars (`make release`), the lane passes and the top fails on the same two open
 checks, since nothing may be open at a release. The top is therefore not
 signed off.
 
+After the release, the placement and global route stages were changed at
+the causes of route 14's slew misses (commit `e9d90dc`, `runs/top_route15.rst`)
+and top route 15 was built from them outside make, on route 14's netlist,
+floorplan and grid. A whole sign-off run on it gives `SIGNOFF OPEN dpf_top`
+with slew at ss on 113 pins (route 14: 184), 43 at tt (4) and 2 at ff (1), no
+capacitance pin (1) and 7 antenna nets (8); flat timing passes at both corners
+with setup +0.084 ns at ss, hold +0.079 ns at ff, insertion 5.964 ns and skew
+0.765 ns. Route 15 was not rebuilt by make from an empty folder, so there is
+no release 1.1.
+
 RTL freeze: the RTL of both levels was frozen at commit `627d215`. One change
 followed, for a fault found after freeze: the AHB bridge took `hresetn`
 through a synchronizer and answered a transfer in the first two `hclk` edges
@@ -96,8 +109,29 @@ Closed:
   bench covers every reset case of the requirements (`doc/design_review.rst`,
   section 5), including transfers at the first five `hclk` edges after
   `hresetn` rises; 30 of 30 mutants and 20 of 20 control mutants are caught
-  at the top, 30 of 30 and 19 of 20 in the lane, where a bench of the lane at
-  its own ports (`tb/dpf_lane_tb.sv`) catches mutant 94; coverage runs in CI;
+  at the top, 30 of 30 and 19 of 20 in the lane, where a second lane in the
+  top bench, checked at its own ports, catches mutant 94, so the lane stands
+  at 19 of 20 at a release too (commit `786827c`); coverage runs in CI;
+  random case selectors are drawn once, and no run, mutant verdict or
+  coverage figure changed with that;
+* two builds give byte-identical GDS and SPEF (dates zeroed), and
+  `make release` records each stage output's checksum and run time
+  (`make stage-record`, commit `48b1283`);
+* route 14's slew and capacitance misses classified by net and cause
+  (`runs/top_route14_violators.txt`), and the ratio of extracted to
+  global-route slew measured on its nets over 300 um (1.37 at the 90th
+  percentile, `runs/top_route14_gr_ratio.txt`), which sets the global route
+  stage's repair margin;
+* placement without stale placer buffers, configuration nets routed along
+  the spine and down each SRAM column, and every cell legal before the
+  repair: the largest legalizer move before the placement repair is 34.7 um
+  (route 14: 715 um), no route 15 violator runs along the strip under the
+  south lanes, and the global route repair moves 14 new cells over 50 um
+  (review rows E1 to E6; `runs/top_route15.rst`, `runs/top_placement.png`);
+* the flow's final report reads the parasitics before the SDC and gives the
+  sign-off figure (+0.200 ns on route 14, was +0.082), and the top's Liberty
+  models take their clock-tree paths with the lanes' own trees
+  (`doc/integration.rst`, section 6; commit `0dbe898`);
 * the lane: rebuilt from the committed files with the rebudgeted port set and
   signed off again, `SIGNOFF PASS dpf_lane` with 28 checks in both modes at
   ss, tt and ff (`runs/lane_rebuild.rst`, `runs/signoff.csv`), and in
@@ -134,13 +168,13 @@ Closed:
 
 Open:
 
-* the top is not signed off. Top route 14 gives `SIGNOFF OPEN dpf_top` with
-  29 checks passing: slack at every corner and mode, clocks with clock-pin
-  slew and both clock port skews, routing, DRC, LVS and IR drop pass; open
-  are slew at ss on 184 pins (worst 5.13 ns on a repair buffer's input along
-  the south edge; route 13: 197), capacitance on 1 pin (route 13: 2), and 8
-  antenna nets (route 13: 4; the clock balance of route 14 rerouted about
-  1,470 nets) (`signoff/pending`, `doc/release.rst`, `runs/top_route14.rst`);
+* the top is not signed off. Top route 14 (release 1.0) gives
+  `SIGNOFF OPEN dpf_top` with 29 checks passing and slew (184 pins at ss),
+  capacitance (1 pin) and antennas (8 nets) open (`doc/release.rst`,
+  `runs/top_route14.rst`). Top route 15 is open on slew (113 pins at ss on 19
+  nets: 69 on three nets of the sparse clock tree, 28 on signal nets routed
+  up to 4.7 times their estimate through the southwest and ring gaps) and
+  antennas (7 nets) (`signoff/pending`, `runs/top_route15.rst`);
 * three rebuilds before route 8 stopped in their global route without
   converging: with the AHB bridge held in a strip at either end of the south
   row (routes 5 and 6), and with a driver every 400 um on long nets (route 7);
@@ -163,52 +197,38 @@ Known weaknesses:
 * the top's clock nets route on met3 to met5; the router may put the trunk's
   run along the spine on met3, where met5 was planned;
 * lane control mutant 91 (the quotient-overflow test) survives, since no
-  input reaches it with 10-bit z (specification, section 4.2); 94
-  (`out_fit_valid` between results) is caught only by the lane's own bench,
-  which sign-off does not count at a release, where the lane's control
-  mutants stand at 18 of 20;
-* Verilator draws a random value again for every item of a `case` on
-  `rand_int(...)`, so the mixes that `pick_et` (`tb/dpf_stim.sv`) and one
-  test's `case` in `tb/dpf_tests.svh` draw are skewed from the weights
-  written there;
-* the global route stage still routes the repaired placement a second time in
-  full, because the antenna checker found no routes (ANT-0008) after an
-  incremental route that ended with overflow; the overflow's cause, the AHB
-  and SRAM nets crowding the gaps beside the southwest calibration SRAM and
-  the ring SRAMs, is not removed, and fixed places for the bridge made it
-  worse;
+  input reaches it with 10-bit z (specification, section 4.2);
+* the global route stage routes the repaired placement a second time in full
+  when the incremental route ends with overflow, because the antenna checker
+  then finds no routes (ANT-0008); on route 15 it did (37 overflow after the
+  first route, 3 after the second; route 14: 78 and 49), and the southwest
+  and ring gaps stay the most crowded (`runs/top_congestion.png`);
 * the Liberty models of `make handoff` miss flat timing by up to 0.25 ns at ss
   on the 24 scan chains that pass through a lane (245 of 4,113 port figures
   on top route 14, `runs/top_route14_handoff_check.txt`; route 13: 249),
   because the lane's views take an ideal clock edge at its pin; every other
   port is within 20 ps; the merged GDS reads back with every cell resolved;
-* the lane's route SPEF still carries its date, so a new extraction of an
-  unchanged lane changes the stamp of its final stage (the top's SPEF date is
-  made constant);
 * the global route stage pads the register groups for a cut of the common
   pad that only the routed repair makes; the padding there stopped on
   inconsistent parasitics (EST-0104) after cells were swapped or moved
   outside the resizer, and now estimates again after its moves;
-* each round of the routed repair leaves about 20 buffers out for want of a
-  free site within 100 um of where it wanted them, most in the strip under
-  the south lanes and the rest over macros; and its repair sees long nets by
-  their estimate, which is shorter than their routes, so 150 of the slew
-  misses that its second round starts with stay (route 12);
-* 63 clock buffers and delay cells of top routes 13 and 14 drive nothing (41
-  `clk_split`, 3 `clk_far`, 19 `clkdelay`), while their inputs load clock
-  nets. Moving a gate or SRAM clock pin up its tree (`raise_group` in
-  `flow/top/clock.tcl`) leaves the buffer that it bypassed in place: 39 of
-  them appear in the tree stage's balancing, where pins are raised, and 24 in
-  the global route stage, which raises pins and pads groups again (not traced
-  one by one). The tree builder's dummy loads (`clkload`) drive nothing by
-  design;
+* the routed repair sees long nets by their estimate, which is shorter than
+  their routes where the router detours; on route 15 every new cell of both
+  rounds found a site within 50 um (route 14: about 20 a round without one);
+* a gate or SRAM clock pin moved up the tree on the global routes can leave a
+  sparse-tree net of up to 1.4 mm to its own `clkbuf_4`, which nothing
+  buffers (up to 1.19 ns of slew at ss on route 15);
+* the layouts of routes 13 and 14 hold 63 clock buffers and delay cells that
+  drive nothing, left by moves up the tree; the flow now removes such a cell
+  and the final stage fails on any cell without a load (route 15: none). The
+  tree builder's dummy loads (`clkload`) drive nothing by design;
 * the routed repair's hold margin of 100 ps in its second round took the
   top's hold buffers from 2.32% (route 11) to 5.08% of its logic cells
   (route 14);
-* the `clk_core` minimum clock-tree path of the top's Liberty model fell from
-  4.66 ns (route 13) to 2.82 ns at ss on route 14, near the lanes' clock
-  pins; not traced. The integration notes tell the chip to balance on the
-  flat figures;
+* the `clk_core` minimum clock-tree path of release 1.0's slow Liberty model
+  is 2.82 ns, the arrival at `u_lane1/clk_core` without the lane's own tree;
+  the model script now adds it (4.748 ns on route 14 written again, flat
+  4.791 ns), but the release's views were not written again;
 * every script of `make signoff` passes on route 14 (flat timing at both
   corners and modes, four-state reset simulation of the RTL and the netlist,
   scan shift through all 32 chains, hold buffers, utilization, channels and
@@ -229,9 +249,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the testbench, coverage and mutants on both levels, the lane through
 global placement with its structural check, early sign-off of both levels, and
-the floorplan and scan check with the case that it must fail. It passed in 391 s
-on the build machine at commit `451b185`, from a clean clone with an empty
-home.
+the floorplan and scan check with the case that it must fail. It passed in 559 s
+on the build machine at commit `e9d90dc`, from a clean clone with an empty
+home, on seven cores while a layout ran on the others.
 
 `make layouts` builds both levels to GDS (`make lane-gds lane-views` and
 `make top-final top-gds` alone), and `make handoff` the hand-off views. Each
