@@ -224,7 +224,10 @@ and electrical open, and lvs, levels and record failed:
 The worktree's build folder held no sign-off run of the lane, so the lane's
 GDS was unjudged there and its power came from its Liberty view alone
 (233.5 mW on route 14 counts each lane at the 38.89 mW of its own run).
-LVS_RERUN The wire length is 5.6% under route 14's
+Run again with the release build's lane and its own sign-off run in view
+(``--only lvs,levels,power,record``), LVS passed (12 of 12 items), levels
+passed, and the power came to 231.4 mW (record 233.48, within its
+tolerance). The wire length is 5.6% under route 14's
 record, and 5,692 endpoints are excepted against 5,700 recorded; the record
 was not renewed, since route 15 is not released.
 

@@ -74,12 +74,15 @@ signed off.
 After the release, the placement and global route stages were changed at
 the causes of route 14's slew misses (commit `e9d90dc`, `runs/top_route15.rst`)
 and top route 15 was built from them outside make, on route 14's netlist,
-floorplan and grid. A whole sign-off run on it gives `SIGNOFF OPEN dpf_top`
-with slew at ss on 113 pins (route 14: 184), 43 at tt (4) and 2 at ff (1), no
-capacitance pin (1) and 7 antenna nets (8); flat timing passes at both corners
-with setup +0.084 ns at ss, hold +0.079 ns at ff, insertion 5.964 ns and skew
-0.765 ns. Route 15 was not rebuilt by make from an empty folder, so there is
-no release 1.1.
+floorplan and grid. A whole sign-off run on it leaves slew at ss on 113 pins
+(route 14: 184), 43 at tt (4) and 2 at ff (1) and 7 antenna nets (8) open,
+with no capacitance pin (1); flat timing passes at both corners with setup
++0.084 ns at ss, hold +0.079 ns at ff, insertion 5.964 ns and skew 0.765 ns.
+That run ended `SIGNOFF FAIL dpf_top`, since its build folder held no
+sign-off run of the lane (LVS and levels) and route 15's wire length and
+excepted endpoints differ from the record; LVS, levels and power pass once
+the lane's own run is in view (`runs/top_route15.rst`, section 4). Route 15
+was not rebuilt by make from an empty folder, so there is no release 1.1.
 
 RTL freeze: the RTL of both levels was frozen at commit `627d215`. One change
 followed, for a fault found after freeze: the AHB bridge took `hresetn`
