@@ -150,8 +150,10 @@ ignore writes. Every address not listed answers ERROR.
    0x2000    CAL               RW      undefined   calibration words, below
    ========  ================  ======  ==========  ========================================
 
-RC registers are 16-bit saturating counters in bits [15:0], cleared by any
-write. A write to ID is ignored with an OKAY response.
+RC registers are 16-bit saturating counters in bits [15:0]. Any write
+restarts a counter at the events that it counts in the core cycle of the
+write, which a read in that cycle does not return, so no event is lost at a
+clear (specification section 9.5). A write to ID is ignored with an OKAY response.
 
 Calibration word ``tower`` of table ``n`` is at ``0x2000 + 0x800 n + 4 tower``,
 for ``n`` from 0 to 3 and ``tower`` from 0 to 511. Table ``n`` serves stream
@@ -205,7 +207,7 @@ the outcome, or says that the order is free.
    write to CTRL during traffic                              applies from a cluster that the order leaves free
    write to WIN_Z, WIN_T or ET_MIN during traffic            applies from the next frame's vtx_load
    write to D_MIN during traffic                             applies from a cluster that the order leaves free
-   counter clear and a counted event in one cycle            cleared, the event is lost
+   counter clear and a counted event in one cycle            the counter restarts at that cycle's events, none is lost
    two frame starts closer than 11 cycles                    the later one is ignored and counted
    frame without a start within 12 cycles                    closed with framing_error, clusters dropped until a start
    ========================================================  ==================================================================

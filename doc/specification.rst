@@ -633,8 +633,35 @@ with no response on the bus, and the next request finds the handshake idle.
 ------------
 
 Every counter is 16 bits, saturates at 0xFFFF and adds every event of a cycle
-(up to four for per-stream events). A write to a counter clears it; an event in
-the cycle of the clear is lost.
+(up to four for per-stream events). Events reach the counters through a
+register, so a counter adds in core cycle n the events that its source
+signalled in cycle n - 1.
+
+An access to a counter takes effect in the core cycle in which the core starts
+it, the cycle after the synchronized request rises with the core idle. A read
+returns the count held at the start of that cycle. A write restarts the
+counter at the events that it adds in that same cycle, so the counter then
+holds the events of that cycle (none to four) and counts on from there. The events of a
+cycle are therefore either in the value that a read started in that cycle
+returns or in the count that a write started in that cycle leaves, and no
+event is lost or counted twice at a clear. A restart never saturates, since a
+cycle adds at most four events.
+
+The table below gives the count after a write in core cycle n, for the events
+that the counter adds in cycles n and n + 1.
+
+.. table:: Count after a write to a counter
+
+   ====================  =================================  ==================
+   Counter kind          Events added in cycle n, n + 1     Count after n + 1
+   ====================  =================================  ==================
+   one event a cycle     1, 0                               1
+   one event a cycle     0, 1                               1
+   one event a cycle     1, 1                               2
+   per-stream count      k, 0 (k from 1 to 4)               k
+   per-stream count      k, j                               k + j
+   any, saturated        k, 0                               k
+   ====================  =================================  ==================
 
 10 Latency
 ==========
