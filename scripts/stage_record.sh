@@ -41,6 +41,7 @@ rows=(
   "lane    views/dpf_lane_fast.lib      dpf_lane_fast.lib"
 
   "top     synth.v                      synth"
+  "top     eco_base/synth.v             eco_base_synth"
   "top     floorplan.odb                floorplan"
   "top     pdn.odb                      pdn"
   "top     place.odb                    place"
@@ -53,6 +54,9 @@ rows=(
   "top     eco.slow.spef                untimed"
   "top     eco.fast.spef                untimed"
   "top     eco2.odb                     eco2"
+  "top     eco2.slow.spef               untimed"
+  "top     eco2.fast.spef               untimed"
+  "top     patch.odb                    patch"
   "top     final.odb                    final"
   "top     final.def                    -"
   "top     final.v                      -"

@@ -10,6 +10,13 @@ synth = "build/top/synth.v"
 odb   = "build/top/final.odb"
 gds   = "build/top/final.gds"
 
+# Release 1.2 is release 1.1's routed top with the counter restart patch:
+# its routed repair's result is the start, and the final stage's fill comes
+# after the patch
+[frozen]
+start = "build/top/eco2.odb"
+keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
 # Modes
 [[mode]]
 name = "func"

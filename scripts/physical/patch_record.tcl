@@ -1,0 +1,206 @@
+# ============================================================================
+# patch_record.tcl  Cells and nets that a patch changed
+# ============================================================================
+
+set base_file $::env(PATCH_BASE_DB)
+set new_file  $::env(PATCH_NEW_DB)
+set out       $::env(PATCH_RECORD)
+set regions   $::env(PATCH_REGIONS)
+
+# Length of a wire, the checksum of every point, via and layer in the
+# router's order, and the box of its points
+proc wire_shape {wire} {
+  set text     {}
+  set length   0
+  set previous {}
+  set xs       {}
+  set ys       {}
+  set decoder  [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+      lappend text $point
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set previous {}
+      lappend text $opcode [[$decoder getLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend text via [[$decoder getVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend text via [[$decoder getTechVia] getName]
+    } else {
+      lappend text $opcode
+    }
+  }
+  return [list $length [zlib crc32 [join $text]] \
+    [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]
+}
+
+# Cells as name -> {master x y orient status}, and nets as name -> {pins
+# wire}, where the wire is its length and the checksum of its shapes
+proc read_layout {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set block [[$db getChip] getBlock]
+  set cells {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  set nets {}
+  set clocks {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      set shape none
+    } else {
+      set shape [wire_shape $wire]
+    }
+    dict set nets [$net getName] [list [lsort $pins] $shape]
+    if {[$net getSigType] eq "CLOCK"} { dict set clocks [$net getName] 1 }
+  }
+  set dbu [$block getDefUnits]
+  odb::dbDatabase_destroy $db
+  return [list $cells $nets $clocks $dbu]
+}
+
+lassign [read_layout $base_file] base_cells base_nets base_clocks dbu
+lassign [read_layout $new_file]  new_cells  new_nets  new_clocks
+
+proc um {value} {
+  global dbu
+  format %.2f [expr {$value / double($dbu)}]
+}
+
+# Cells
+set added   {}
+set removed {}
+set moved   {}
+set resized {}
+dict for {name cell} $new_cells {
+  if {![dict exists $base_cells $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $base_cells $name] master x y orient
+  lassign $cell new_master new_x new_y new_orient
+  if {$master ne $new_master} { lappend resized $name }
+  if {$x != $new_x || $y != $new_y || $orient ne $new_orient} { lappend moved $name }
+}
+dict for {name cell} $base_cells {
+  if {![dict exists $new_cells $name]} { lappend removed $name }
+}
+
+# Nets
+set connected {}
+set rerouted  {}
+set clock_nets {}
+dict for {name net} $new_nets {
+  lassign $net pins shape
+  if {![dict exists $base_nets $name]} {
+    lappend connected $name
+    lappend rerouted $name
+    continue
+  }
+  lassign [dict get $base_nets $name] base_pins base_shape
+  if {$pins ne $base_pins} { lappend connected $name }
+  if {$shape ne $base_shape} {
+    lappend rerouted $name
+    if {[dict exists $base_clocks $name] || [dict exists $new_clocks $name]} { lappend clock_nets $name }
+  }
+}
+set lost {}
+dict for {name net} $base_nets {
+  if {![dict exists $new_nets $name]} { lappend lost $name }
+}
+
+# Fillers are counted apart, since they are placed after the patch
+proc count_kinds {names cells} {
+  set fill 0
+  set other {}
+  foreach name $names {
+    if {[string match sky130_fd_sc_hd__fill_* [lindex [dict get $cells $name] 0]]} {
+      incr fill
+    } else {
+      lappend other $name
+    }
+  }
+  return [list $fill $other]
+}
+lassign [count_kinds $added $new_cells]    added_fill   added_cells
+lassign [count_kinds $removed $base_cells] removed_fill removed_cells
+
+set channel [open $out w]
+puts $channel "# Generated by scripts/physical/patch_record.tcl: $new_file against $base_file"
+puts $channel [format "cells added      %5d  (and %d fillers)" [llength $added_cells] $added_fill]
+puts $channel [format "cells removed    %5d  (and %d fillers)" [llength $removed_cells] $removed_fill]
+puts $channel [format "cells moved      %5d" [llength $moved]]
+puts $channel [format "cells resized    %5d" [llength $resized]]
+puts $channel [format "nets connected   %5d  (new nets or pins changed)" [llength $connected]]
+puts $channel [format "nets rerouted    %5d  (wire length, shapes or box changed, new nets included)" [llength $rerouted]]
+puts $channel [format "nets removed     %5d" [llength $lost]]
+puts $channel [format "clock nets rerouted %2d" [llength $clock_nets]]
+puts $channel ""
+foreach name [lsort -dictionary $added_cells] {
+  lassign [dict get $new_cells $name] master x y orient
+  puts $channel [format "added    %-28s %-28s (%s, %s) %s" $name $master [um $x] [um $y] $orient]
+}
+foreach name [lsort -dictionary $removed_cells] {
+  lassign [dict get $base_cells $name] master x y orient
+  puts $channel [format "removed  %-28s %-28s (%s, %s) %s" $name $master [um $x] [um $y] $orient]
+}
+foreach name [lsort -dictionary $moved] {
+  puts $channel "moved    $name"
+}
+foreach name [lsort -dictionary $resized] {
+  puts $channel "resized  $name"
+}
+foreach name [lsort -dictionary $rerouted] {
+  set length [lindex [dict get $new_nets $name] 1 0]
+  set before [expr {[dict exists $base_nets $name] ? [lindex [dict get $base_nets $name] 1 0] : "-"}]
+  set pins   [expr {$name in $connected ? "pins changed" : "pins kept"}]
+  puts $channel [format "rerouted %-30s %10s -> %10s um  %s" $name \
+    [expr {$before in {- none} ? $before : [um $before]}] [expr {$length eq "none" ? "none" : [um $length]}] $pins]
+}
+close $channel
+
+# Boxes that the layout's changes must lie in: every added or removed cell,
+# fillers too, and the old and new wires of every rerouted net, in um
+set channel [open $regions w]
+foreach name $added {
+  puts $channel "[lmap value [lindex [dict get $new_cells $name] 5] { um $value }] cell:$name"
+}
+foreach name $removed {
+  puts $channel "[lmap value [lindex [dict get $base_cells $name] 5] { um $value }] cell:$name"
+}
+foreach name $rerouted {
+  foreach nets [list $base_nets $new_nets] {
+    if {![dict exists $nets $name]} continue
+    set shape [lindex [dict get $nets $name] 1]
+    if {$shape eq "none"} continue
+    puts $channel "[lmap value [lindex $shape 2] { um $value }] net:$name"
+  }
+}
+close $channel
+
+puts "patch record: [llength $added_cells] cells added, [llength $removed_cells] removed, [llength $moved] moved,\
+  [llength $rerouted] nets rerouted, [llength $clock_nets] clock nets rerouted, written to $out"
+if {[llength $moved] || [llength $removed_cells] || [llength $clock_nets] || [llength $lost]} {
+  exit 1
+}
