@@ -22,24 +22,12 @@ and north edges. The abstract blocks every routing layer over the whole
 outline, so the chip routes nothing across the block. The pin script fixes
 each group to a region set by the macro positions, and the pin placer orders
 the pins within it, so a later build can move pins inside their region. The
-table gives the regions and the spans of the pin centres in top route 14. The
-hand-off abstract holds the exact pins of its own build.
+table gives the regions and the spans of the pin centres in |table layout|,
+read by ``make integration-tables`` from that layout's floorplan log and
+hand-off abstract, which holds the exact pins of its own build.
 
-.. table:: Pin groups by edge
-
-   =================================  =====  =====  =======================  ===================
-   Pins                               Edge   Layer  Region (um)              Top route 14 (um)
-   =================================  =====  =====  =======================  ===================
-   ``clu*``                           west   met3   y 742.36 to 1293.56      y 742.90 to 1293.02
-   ``cand_*``                         east   met3   y 742.36 to 1293.56      y 897.26 to 1136.62
-   ``rst_core_n``, ``test_mode``,     east   met3   y 742.36 to 1293.56      y 742.90 to 1293.02
-   ``scan_en``, scan chains 0 to 30
-   ``vtx_*``                          north  met2   x 2516.66 to 2996.44     x 2516.89 to 2797.95
-   ``ahb_*``, ``hclk``, ``hresetn``,  south  met2   x 485.46 to 560.12       x 485.53 to 560.05
-   scan chain 31
-   ``clk_core``                       west   met3   y 24.67 to 24.97         fixed
-   ``VPWR``, ``VGND``                 both   met5   every met5 stripe end    section 5
-   =================================  =====  =====  =======================  ===================
+.. include:: generated/integration_tables.rst
+   :end-before: .. Clock pins
 
 2 Clocks
 ========
@@ -48,18 +36,14 @@ Each clock enters on a plain pin and has its own tree inside the block.
 ``clk_core`` is fixed 24.7 um from the southwest corner, beside the chip's
 clock pad, and ``hclk`` enters on the south edge with the AHB pins. The clocks
 are asynchronous to each other. The table gives the insertion delay (latest
-arrival at a register or SRAM clock pin, with the 5% late derate) and skew,
-flat with the extracted parasitics of the top and every lane copy (Top routes
-12 and 13 record, section 3).
+arrival at a register or SRAM clock pin, with the 5% late derate) and skew of
+|table layout|, flat with the extracted parasitics of the top and every lane
+copy, as ``make signoff-timing`` reports them. The pin centres are those of
+the hand-off abstract and the periods those of the hand-off SDC.
 
-.. table:: Clock pins, top route 14
-
-   ========  ================  ======  =====  ============  ============  =======  =======
-   Clock     Pin centre (um)   Func    Shift  Insertion ss  Insertion ff  Skew ss  Skew ff
-   ========  ================  ======  =====  ============  ============  =======  =======
-   clk_core  west, y 24.82     13.333  40.0   5.935         2.168         0.744    0.285
-   hclk      south, x 519.57   20.0    40.0   2.861         1.065         0.229    0.076
-   ========  ================  ======  =====  ============  ============  =======  =======
+.. include:: generated/integration_tables.rst
+   :start-after: .. Clock pins
+   :end-before: .. Arrival and slew inside the block
 
 Periods and delays are in ns, against the specification's limits of 6.0 ns
 insertion on both clocks and 0.8 ns skew on ``clk_core``. The figures assume
@@ -70,20 +54,14 @@ registers are clocked with the top's. Once extracted, the lanes' registers
 had arrivals of 5.09 to 5.45 ns at ss and the top's own registers 4.91 to
 5.65 ns, taken midway between early and late.
 
-The next table was read with OpenSTA on the hand-off views of top route 14,
+The next table was read with OpenSTA on the hand-off views of |table layout|,
 one corner a session, with the lanes as their Liberty views and the
-constraints' derates (late arrival and rising slew, ns).
+constraints' derates (late arrival and rising slew, ns). The reference
+registers are those that the hand-off SDC names.
 
-.. table:: Arrival and slew inside the block, top route 14
-
-   ===========================  ============  ============  ============
-   Point                        ss            tt            ff
-   ===========================  ============  ============  ============
-   clk_core reference register  5.55          3.08          2.02
-   hclk reference register      2.76          1.55          1.04
-   lane clock pins, arrival     3.09 to 3.13  1.74 to 1.76  1.16 to 1.18
-   lane clock pins, slew        0.53 to 0.59  0.33 to 0.37  0.23 to 0.26
-   ===========================  ============  ============  ============
+.. include:: generated/integration_tables.rst
+   :start-after: .. Arrival and slew inside the block
+   :end-before: .. Clock-tree paths against flat timing
 
 3 Port budgets
 ==============
@@ -260,17 +238,12 @@ inside the block, from an ideal edge at the pin and without derates. A lane
 counts as the arrival at its clock pin plus the tree of the lane's Liberty
 view, whose shortest and longest paths take 1.93 and 2.22 ns at ss. The
 rising-edge figures of ``clk_core`` are compared below with the earliest and
-latest register of flat timing under the same conditions (top route 14, ns).
+latest register of flat timing under the same conditions (|table layout|, ns),
+which reads the hand-off netlists and every lane copy's parasitics one corner
+a session.
 
-.. table:: ``clk_core`` clock-tree paths against flat timing, top route 14
-
-   ======  =========  ========  =========  ========
-   Corner  Model min  Flat min  Model max  Flat max
-   ======  =========  ========  =========  ========
-   ss      4.748      4.791     5.535      5.535
-   tt      2.650      2.650     3.070      3.070
-   ff      1.737      1.737     2.022      2.022
-   ======  =========  ========  =========  ========
+.. include:: generated/integration_tables.rst
+   :start-after: .. Clock-tree paths against flat timing
 
 Every other clock-tree figure of both clocks is within 1 ps of flat timing.
 At ss the model's minimum is the earliest register of ``u_lane1`` as the

@@ -19,14 +19,21 @@ HANDOFF_TOLERANCE ?= 0.020
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-HANDOFF_TOP_DB    := $(TOP)/final.odb
-HANDOFF_LANE_DB   := $(LANE)/final.odb
-HANDOFF_LEFS      := $(TOP_LANE_LEF) $(TOP_SRAM_LEFS)
+# The layouts and their views are named by absolute path, which no rule of
+# the layout stages matches. The hand-off then reads the signed-off databases
+# as they stand, never rebuilds one, and stops when one is missing.
+HANDOFF_TOP       := $(abspath $(TOP))
+HANDOFF_LANE      := $(abspath $(LANE))
+HANDOFF_TOP_DB    := $(HANDOFF_TOP)/final.odb
+HANDOFF_LANE_DB   := $(HANDOFF_LANE)/final.odb
+HANDOFF_LEFS      := $(abspath $(TOP_LANE_LEF) $(TOP_SRAM_LEFS))
+HANDOFF_SRAM_LIBS := $(abspath $(TOP_SRAM_LIBS))
 
 HANDOFF_LIB_slow     := $(TOP_LIBS_SLOW)
 HANDOFF_LIB_typical  := $(TOP_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 HANDOFF_LIB_fast     := $(TOP_LIBS_FAST)
-HANDOFF_LANE_LIB_typical := $(LANE)/views/dpf_lane_typical.lib
+HANDOFF_LANE_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/views/dpf_lane_$(corner).lib)
+HANDOFF_LANE_LIB_typical := $(HANDOFF_LANE)/views/dpf_lane_typical.lib
 
 # The top's views at every corner, as the top's stages load them
 HANDOFF_ENV = $(TOP_ENV) \
@@ -59,11 +66,11 @@ define handoff_run
 endef
 
 # Assembled layout, read back once before it is handed off
-$(HANDOFF)/dpf_top.gds: $(TOP)/final.gds $(TOP)/final.def $(LANE)/final.def $(HANDOFF_LEFS) scripts/handoff/gds.py
+$(HANDOFF)/dpf_top.gds: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def $(HANDOFF_LANE)/final.def $(HANDOFF_LEFS) scripts/handoff/gds.py
 	@mkdir -p $(HANDOFF_LOGS)
-	cp $(TOP)/final.gds $@.new
+	cp $(HANDOFF_TOP)/final.gds $@.new
 	@$(PYTHON) scripts/handoff/gds.py --gds $@.new --top dpf_top --lef $(HANDOFF_LEFS) \
-	  --def dpf_top=$(TOP)/final.def dpf_lane=$(LANE)/final.def | tee $(HANDOFF_LOGS)/gds.log \
+	  --def dpf_top=$(HANDOFF_TOP)/final.def dpf_lane=$(HANDOFF_LANE)/final.def | tee $(HANDOFF_LOGS)/gds.log \
 	  || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
@@ -85,14 +92,14 @@ $(HANDOFF)/dpf_lane.v $(HANDOFF)/dpf_lane.pg.v &: $(HANDOFF_LANE_DB) scripts/han
 # Parasitics of the final layouts. The lane's report stage writes its own
 # corners beside the database, and a corner that is missing or older than
 # the database is extracted here by the lane's own script.
-$(HANDOFF)/dpf_top.%.spef: $(TOP)/final.%.spef
+$(HANDOFF)/dpf_top.%.spef: $(HANDOFF_TOP)/final.%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/dpf_lane.%.spef: $(HANDOFF_LANE_DB) flow/lane/extract.tcl
 	@mkdir -p $(HANDOFF_WORK)/lane $(HANDOFF_LOGS)
-	@if [ $(LANE)/final.$*.spef -nt $(HANDOFF_LANE_DB) ]; then \
-	  echo "cp $(LANE)/final.$*.spef $@"; cp $(LANE)/final.$*.spef $@; \
+	@if [ $(HANDOFF_LANE)/final.$*.spef -nt $(HANDOFF_LANE_DB) ]; then \
+	  echo "cp $(HANDOFF_LANE)/final.$*.spef $@"; cp $(HANDOFF_LANE)/final.$*.spef $@; \
 	else \
 	  echo "handoff extract lane $*"; \
 	  ln -sf $(abspath $(HANDOFF_LANE_DB)) $(HANDOFF_WORK)/lane/final.odb; \
@@ -109,18 +116,24 @@ $(HANDOFF)/dpf_lane.%.spef: $(HANDOFF_LANE_DB) flow/lane/extract.tcl
 $(HANDOFF)/dpf_top.%.sdc $(HANDOFF_WORK)/dpf_top.%.model.sdc $(HANDOFF_WORK)/dpf_top.%.check.sdc: \
   constraints/dpf_top.%.sdc constraints/dpf_top.common.sdc $(HANDOFF_TOP_DB) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dpf_top.$(corner).spef) \
-  $(TOP_LANE_LIBS_SLOW) $(HANDOFF_LANE_LIB_typical) $(TOP_LANE_LIBS_FAST) $(TOP_SRAM_LIBS) \
+  $(HANDOFF_LANE_LIBS) $(HANDOFF_SRAM_LIBS) \
   flow/top/views.tcl scripts/handoff/sdc.tcl
 	$(call handoff_run,sdc_$*,$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) HANDOFF_SPEF_DIR=$(HANDOFF) \
 	  HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_OPENROAD) scripts/handoff/sdc.tcl)
 	@grep -A3 "^sdc " $(HANDOFF_LOGS)/sdc_$*.log
 
+# $(call handoff_model,CORNER,LANE_SPEF,OUT) is the model session of one
+# corner, on the flat netlists and parasitics of both levels
+handoff_model = HANDOFF_CORNER=$(1) HANDOFF_CELL_LIB=$(HANDOFF_LIB_$(1)) HANDOFF_SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" \
+  HANDOFF_TOP_NETLIST=$(HANDOFF)/dpf_top.v HANDOFF_LANE_NETLIST=$(HANDOFF)/dpf_lane.v \
+  HANDOFF_TOP_SPEF=$(HANDOFF)/dpf_top.$(1).spef HANDOFF_LANE_SPEF=$(2) \
+  HANDOFF_SDC=$(HANDOFF_WORK)/dpf_top.func.model.sdc HANDOFF_OUT=$(3) \
+  $(HANDOFF_STA) scripts/handoff/model.tcl
+
 # Functional mode, one corner a session
-$(HANDOFF)/dpf_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF)/dpf_top.%.spef $(HANDOFF_WORK)/dpf_top.func.model.sdc \
-  $(LANE)/views/dpf_lane_%.lib $(TOP_SRAM_LIBS) flow/top/views.tcl scripts/handoff/model.tcl
-	$(call handoff_run,model_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/dpf_top.func.model.sdc HANDOFF_SPEF_DIR=$(HANDOFF) HANDOFF_OUT=$(HANDOFF) \
-	  $(HANDOFF_OPENROAD) scripts/handoff/model.tcl)
+$(HANDOFF)/dpf_top_%.lib: $(HANDOFF)/dpf_top.v $(HANDOFF)/dpf_lane.v $(HANDOFF)/dpf_top.%.spef $(HANDOFF)/dpf_lane.%.spef \
+  $(HANDOFF_WORK)/dpf_top.func.model.sdc $(HANDOFF_SRAM_LIBS) scripts/handoff/model.tcl
+	$(call handoff_run,model_$*,$(call handoff_model,$*,$(HANDOFF)/dpf_lane.$*.spef,$(HANDOFF)))
 	@grep "^model " $(HANDOFF_LOGS)/model_$*.log
 
 # ----------------------------------------------------------------------------
@@ -128,9 +141,9 @@ $(HANDOFF)/dpf_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF)/dpf_top.%.spef $(HANDOFF_
 # ----------------------------------------------------------------------------
 # Port figures of the flat top, from the handed-off netlists and parasitics
 $(HANDOFF_WORK)/flat.%.rows: $(HANDOFF)/dpf_top.v $(HANDOFF)/dpf_lane.v $(HANDOFF)/dpf_top.%.spef $(HANDOFF)/dpf_lane.%.spef \
-  $(HANDOFF_WORK)/dpf_top.func.check.sdc $(TOP_SRAM_LIBS) scripts/handoff/check.tcl
+  $(HANDOFF_WORK)/dpf_top.func.check.sdc $(HANDOFF_SRAM_LIBS) scripts/handoff/check.tcl
 	$(call handoff_run,check_flat_$*,HANDOFF_DESIGN=flat HANDOFF_CORNER=$* HANDOFF_ROWS=$@ \
-	  HANDOFF_CELL_LIB=$(HANDOFF_LIB_$*) HANDOFF_SRAM_LIBS="$(TOP_SRAM_LIBS)" \
+	  HANDOFF_CELL_LIB=$(HANDOFF_LIB_$*) HANDOFF_SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" \
 	  HANDOFF_TOP_NETLIST=$(HANDOFF)/dpf_top.v HANDOFF_LANE_NETLIST=$(HANDOFF)/dpf_lane.v \
 	  HANDOFF_TOP_SPEF=$(HANDOFF)/dpf_top.$*.spef HANDOFF_LANE_SPEF=$(HANDOFF)/dpf_lane.$*.spef \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/dpf_top.func.check.sdc HANDOFF_WORK=$(HANDOFF_WORK) \
@@ -148,3 +161,85 @@ $(HANDOFF)/check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat.$
   scripts/handoff/compare.tcl
 	@HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
 	  HANDOFF_OUT=$@ tclsh scripts/handoff/compare.tcl
+
+# The slow model from a lane SPEF without one loaded net must stop on that
+# net's driver, where the lane's own SPEF passes
+HANDOFF_FAULT := $(HANDOFF_WORK)/fault
+.PHONY: handoff-model-fault
+handoff-model-fault: $(HANDOFF)/dpf_top_slow.lib
+	@mkdir -p $(HANDOFF_FAULT)
+	@tclsh tests/cases/handoff_lane_spef_dropped_net.tcl $(HANDOFF)/dpf_lane.slow.spef $(HANDOFF_FAULT)/dpf_lane.slow.spef
+	@if $(call handoff_model,slow,$(HANDOFF_FAULT)/dpf_lane.slow.spef,$(HANDOFF_FAULT)) > $(HANDOFF_FAULT)/model_slow.log 2>&1; then \
+	  echo "the model passed a lane SPEF without a loaded net"; exit 1; \
+	elif grep -q "drives loads without parasitics" $(HANDOFF_FAULT)/model_slow.log; then \
+	  echo "the model stops on the dropped net, as it must: $$(grep -o "model: .* without parasitics" $(HANDOFF_FAULT)/model_slow.log)"; \
+	else \
+	  echo "the model failed on the dropped net for another reason"; tail -20 $(HANDOFF_FAULT)/model_slow.log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------------
+# The pin and clock tables of doc/integration.rst, read from the views of
+# one build and from make signoff-timing's summary of the same top. The
+# lanes are timed as Liberty views and flat, one corner a session. The
+# layout is named in the tables, for instance INTEGRATION_LAYOUT="top route 18".
+INTEGRATION_LAYOUT  ?=
+INTEGRATION_VIEWS   ?= $(HANDOFF)
+INTEGRATION_WORK    ?= $(HANDOFF)/integration
+INTEGRATION_SUMMARY ?= $(TIMING)/summary.top.txt
+INTEGRATION_OUT     ?= doc/generated/integration_tables.rst
+INTEGRATION_TABLES   = $(PYTHON) scripts/handoff/integration_tables.py --layout "$(INTEGRATION_LAYOUT)" \
+                       --top $(TOP) --lane $(LANE) --views $(INTEGRATION_VIEWS)
+
+.PHONY: integration-tables integration-tables-fault
+# Sessions run one after another whatever -j is given, to keep to the
+# thread count
+integration-tables:
+	@test -n "$(INTEGRATION_LAYOUT)" || { echo "integration-tables: name the layout in INTEGRATION_LAYOUT"; exit 1; }
+	@mkdir -p $(INTEGRATION_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cell_lib=$$(case $$corner in slow) echo $(HANDOFF_LIB_slow);; typical) echo $(HANDOFF_LIB_typical);; fast) echo $(HANDOFF_LIB_fast);; esac); \
+	  for reading in lanes flat; do \
+	    run=$(INTEGRATION_WORK)/$$reading.$$corner; \
+	    sdc=$$(case $$reading in lanes) echo $(INTEGRATION_VIEWS)/dpf_top.func.sdc;; *) echo $(INTEGRATION_VIEWS)/work/dpf_top.func.check.sdc;; esac); \
+	    echo "integration $$reading $$corner"; \
+	    rm -f $$run.rows; \
+	    INTEGRATION_READING=$$reading INTEGRATION_CORNER=$$corner INTEGRATION_ROWS=$$run.rows \
+	    INTEGRATION_CELL_LIB=$$cell_lib INTEGRATION_SRAM_LIBS="$(TOP_SRAM_LIBS)" \
+	    INTEGRATION_LANE_LIB=$(LANE)/views/dpf_lane_$$corner.lib INTEGRATION_LANE_NETLIST=$(INTEGRATION_VIEWS)/dpf_lane.v \
+	    INTEGRATION_TOP_NETLIST=$(INTEGRATION_VIEWS)/dpf_top.v INTEGRATION_SDC=$$sdc \
+	    INTEGRATION_TOP_SPEF=$(INTEGRATION_VIEWS)/dpf_top.$$corner.spef \
+	    INTEGRATION_LANE_SPEF=$(INTEGRATION_VIEWS)/dpf_lane.$$corner.spef \
+	      $(HANDOFF_STA) scripts/handoff/clock_figures.tcl > $$run.log 2>&1 || { tail -20 $$run.log; exit 1; }; \
+	  done; \
+	done
+	@$(INTEGRATION_TABLES) --summary $(INTEGRATION_SUMMARY) --rows $(INTEGRATION_WORK) --out $(INTEGRATION_OUT)
+
+# The generator must fail on a flat timing summary and on a session's rows
+# that end early, with every other input of the last integration-tables run
+INTEGRATION_FAULT := $(INTEGRATION_WORK)/fault
+integration-tables-fault:
+	@test -n "$(INTEGRATION_LAYOUT)" || { echo "integration-tables-fault: name the layout in INTEGRATION_LAYOUT"; exit 1; }
+	@rm -rf $(INTEGRATION_FAULT) && mkdir -p $(INTEGRATION_FAULT)
+	@cp $(INTEGRATION_WORK)/lanes.*.rows $(INTEGRATION_WORK)/flat.*.rows $(INTEGRATION_FAULT)/
+	@cp tests/cases/integration_lanes_truncated.rows $(INTEGRATION_FAULT)/lanes.fast.rows
+	@$(INTEGRATION_TABLES) --summary $(INTEGRATION_SUMMARY) --rows $(INTEGRATION_WORK) --out $(INTEGRATION_FAULT)/good.rst \
+	  > $(INTEGRATION_FAULT)/good.log 2>&1 || { echo "integration tables fail on the last run's own inputs"; cat $(INTEGRATION_FAULT)/good.log; exit 1; }
+	@status=0; \
+	for case in summary rows; do \
+	  case $$case in \
+	    summary) arguments="--summary tests/cases/integration_summary_truncated.txt --rows $(INTEGRATION_WORK)"; \
+	             expected="has no TIMING line of func fast";; \
+	    rows)    arguments="--summary $(INTEGRATION_SUMMARY) --rows $(INTEGRATION_FAULT)"; \
+	             expected="lanes.fast.rows is truncated";; \
+	  esac; \
+	  if $(INTEGRATION_TABLES) $$arguments --out $(INTEGRATION_FAULT)/$$case.rst > $(INTEGRATION_FAULT)/$$case.log 2>&1; then \
+	    echo "integration tables passed the $$case case"; status=1; \
+	  elif grep -q "$$expected" $(INTEGRATION_FAULT)/$$case.log; then \
+	    echo "integration tables fail on the $$case case, as they must: $$(tail -1 $(INTEGRATION_FAULT)/$$case.log)"; \
+	  else \
+	    echo "integration tables failed the $$case case for another reason"; cat $(INTEGRATION_FAULT)/$$case.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status

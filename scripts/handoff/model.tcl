@@ -2,23 +2,56 @@
 # model.tcl  Liberty timing model of dpf_top at one corner
 # ============================================================================
 
-source flow/top/views.tcl
-
 set corner  $::env(HANDOFF_CORNER)
 set library dpf_top_$corner
 set file    $::env(HANDOFF_OUT)/$library.lib
 set voltage [dict get {slow 1.60 typical 1.80 fast 1.95} $corner]
 
-# One corner a session, since with several loaded the lane's views mix
-# corners
-read_timing_views $corner
-read_db $::env(HANDOFF_TOP_DB)
+# ============================================================================
+# Flat design
+# ============================================================================
+# The lanes are linked to the lane's netlist and parasitics, as flat timing
+# reads them, so that their own clock trees are in every arc. The lane's
+# Liberty view takes an ideal edge at its clock pin, where the top delivers
+# about 0.55 ns of slew at ss, and a model over the views missed flat timing
+# by up to 0.27 ns on the scan chains through the lanes.
+read_liberty $::env(HANDOFF_CELL_LIB)
+foreach lib $::env(HANDOFF_SRAM_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_LANE_NETLIST)
+read_verilog $::env(HANDOFF_TOP_NETLIST)
+link_design dpf_top
 
 # The SDC goes first, since a load set after the SPEF is timed wrongly until
 # the SPEF is read again. Its driving cell is left out, because the model
 # would count it into every arc.
 read_sdc $::env(HANDOFF_SDC)
-read_spef $::env(HANDOFF_SPEF_DIR)/dpf_top.$corner.spef
+read_spef $::env(HANDOFF_TOP_SPEF)
+set lanes [get_cells -filter "ref_name == dpf_lane" *]
+if {[llength $lanes] != 4} {
+  error "model: [llength $lanes] lane instances in dpf_top, 4 expected"
+}
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(HANDOFF_LANE_SPEF)
+}
+
+# Drivers without parasitics must drive nothing (dummy clock loads, unused
+# sums, tie cells), or the arcs would be timed without their wires
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin eq ""} continue
+  incr unannotated
+  # A pin without a net gives the null object
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    error "model: [get_full_name $pin] drives loads without parasitics"
+  }
+}
+puts "model $corner: $unannotated drivers without parasitics, none with a load"
 
 write_timing_model -library_name $library -cell_name dpf_top $file
 
@@ -29,32 +62,28 @@ close $channel
 # ============================================================================
 # Clock-tree paths
 # ============================================================================
-# The writer takes each clock's earliest and latest sink by its latency with
-# a lane's own tree from the lane's Liberty view, but writes only the arrival
-# at that sink's pin. Where a lane clock pin is the earliest sink (top route
-# 14 at ss) the figure misses the lane's tree, so every figure is taken again
-# from the latency report, which adds it. The writer times without derates,
-# and so does the report.
+# The writer takes each clock's earliest and latest register, lanes included.
+# Each figure is held to the latency report, which times without derates as
+# the writer does.
 unset_timing_derate
 
-# Latency report of one clock, as {{source end side} {network sink latency}}
-# in ns
+# Latency report of one clock, as {source end side} -> {sink latency} in ns
 proc clock_latencies {clock} {
   # The body runs in another frame, so the clock goes in by value
-  with_output_to_variable report [list report_clock_latency -clocks $clock -include_internal_latency -digits 5]
+  with_output_to_variable report [list report_clock_latency -clocks $clock -digits 5]
   set figures {}
   foreach line [split $report "\n"] {
     set line [string trim $line]
     if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> source end]} {
-      set networks {}
+      set sinks {}
     } elseif {[regexp {^(-?[\d.]+) +network latency (\S+)$} $line -> network sink]} {
-      lappend networks [list $network $sink]
+      lappend sinks $sink
     } elseif {[regexp {^(-?[\d.]+) +(-?[\d.]+) latency$} $line -> early late]} {
-      if {[llength $networks] != 2} {
+      if {[llength $sinks] != 2} {
         error "model: no early and late sink of $clock $source -> $end in the latency report"
       }
-      dict set figures [list $source $end min] [list {*}[lindex $networks 0] $early]
-      dict set figures [list $source $end max] [list {*}[lindex $networks 1] $late]
+      dict set figures [list $source $end min] [list [lindex $sinks 0] $early]
+      dict set figures [list $source $end max] [list [lindex $sinks 1] $late]
     }
   }
   return $figures
@@ -84,46 +113,42 @@ foreach clock [all_clocks] {
         if {![dict exists $figures $key]} {
           error "model: $port $side clock-tree path $source -> $edge missing from the latency report"
         }
-        lassign [dict get $figures $key] network sink latency
+        lassign [dict get $figures $key] sink latency
         set written [string range $text {*}$value]
-        # The report must time as the writer did, so its pin arrival matches
-        if {abs($written - $network) > 1e-4} {
-          error "model: $port $side $edge clock-tree path written as $written ns, reported at $network ns on $sink"
+        if {abs($written - $latency) > 1e-4} {
+          error "model: $port $side $edge clock-tree path written as $written ns, reported at $latency ns on $sink"
         }
-        set figure [format %.5f $latency]
-        set text [string replace $text {*}$value $figure]
-        incr end [expr {[string length $figure] - [string length $written]}]
         dict set groups [lindex $whole 0] 1
-        puts [format "model %s: %s %s_clock_tree_path %s %s ns at %s (written %s)" \
-          $corner $port $side $edge $figure $sink $written]
+        puts [format "model %s: %s %s_clock_tree_path %s %s ns at %s" $corner $port $side $edge $written $sink]
       }
     }
   }
 }
 set count [regexp -all {timing_type : \w+_clock_tree_path;} $text]
-if {[dict size $groups] != $count} {
-  error "model: [dict size $groups] of $count clock-tree paths taken from the latency report in $file"
+if {[dict size $groups] != $count || $count == 0} {
+  error "model: [dict size $groups] of $count clock-tree paths held to the latency report in $file"
 }
 
 # ============================================================================
 # Supply pins
 # ============================================================================
-# The model writes the block's supply ports as plain inputs. They become
-# supply pins, so that no timer takes them for untimed inputs.
-set supplies {VPWR primary_power VGND primary_ground}
+# The netlist has no supply ports, so the block's supply pins, which the
+# abstract carries, are added to the cell
 set voltages [format "  voltage_map (VPWR, %.2f);\n  voltage_map (VGND, 0.00);\n" $voltage]
 if {![regsub {\n(\s*nom_voltage[^\n]*\n)} $text "\n\\1$voltages" text]} {
   error "model: no nom_voltage line in $file"
 }
-dict for {supply type} $supplies {
-  set pin_pattern [format {pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} $supply]
-  set pg_pin [format {pg_pin("%s") {
-      voltage_name : %s;
-      pg_type : %s;
-    }} $supply $supply $type]
-  if {![regsub $pin_pattern $text $pg_pin text]} {
-    error "model: no plain $supply pin in $file"
-  }
+set pg_pins {
+    pg_pin("VGND") {
+      voltage_name : VGND;
+      pg_type : primary_ground;
+    }
+    pg_pin("VPWR") {
+      voltage_name : VPWR;
+      pg_type : primary_power;
+    }}
+if {![regsub {(\n\s*cell \("dpf_top"\) \{[^\n]*\n(?:\s*(?:area|is_macro_cell)[^\n]*\n)*)} $text "\\1[string trimleft $pg_pins \n]\n" text]} {
+  error "model: no cell dpf_top in $file"
 }
 
 set channel [open $file w]
