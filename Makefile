@@ -70,6 +70,7 @@ include flow/lane/lane.mk
 -include scripts/timing.mk
 -include scripts/physical.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Project sign-off scripts
@@ -81,19 +82,34 @@ include flow/lane/lane.mk
 # needs the lane's whole run, which its levels check reads.
 SIGNOFF_JOBS := 6
 
-.PHONY: layouts signoff signoff-scripts signoff-lane signoff-top release
-layouts: lane-gds lane-views lane-final-report top-final top-gds
+.PHONY: layouts signoff signoff-scripts signoff-lane signoff-top signoff-top-base release
+layouts: lane-gds lane-views lane-final-report top-final top-gds eco
 
 signoff:
 	@$(MAKE) --no-print-directory layouts
 	@$(MAKE) --no-print-directory -k -j1 signoff-lane signoff-top signoff-scripts
 
-signoff-scripts: signoff-four-state signoff-scan signoff-timing signoff-physical
+# The scripts judge release 1.2, the patched top, on the lanes of release 1.1.
+# Each part runs even when one before it fails.
+signoff-scripts:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-four-state TOP_NETLIST=$(ECO)/final.v || status=1; \
+	$(MAKE) --no-print-directory signoff-scan TOP_DB=$(ECO)/final.odb TOP_NETLIST=$(ECO)/final.v || status=1; \
+	$(MAKE) --no-print-directory signoff-timing TOP_NETLIST=$(ECO)/final.v \
+	  TOP_SPEF_SLOW=$(ECO)/final.slow.spef TOP_SPEF_FAST=$(ECO)/final.fast.spef || status=1; \
+	$(MAKE) --no-print-directory signoff-physical TOP_DB=$(ECO)/final.odb PHYSICAL_SPEF_top=$(ECO)/final.slow.spef || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
 
 signoff-lane:
 	signoff run signoff/dpf_lane.toml -j $(SIGNOFF_JOBS)
 
+# The top of the release is the patched one. Release 1.1's top keeps its own
+# configuration.
 signoff-top: signoff-lane
+	signoff run signoff/dpf_top_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-base: signoff-lane
 	signoff run signoff/dpf_top.toml -j $(SIGNOFF_JOBS)
 
 # The release bars, on both levels, once make signoff and make handoff are
@@ -106,28 +122,48 @@ release-lane:
 	signoff run signoff/dpf_lane.toml --release -j $(SIGNOFF_JOBS)
 
 release-top: release-lane
-	signoff run signoff/dpf_top.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpf_top_eco.toml --release -j $(SIGNOFF_JOBS)
 
 # Checksum and run time of each level's stage outputs, so that a rebuild can
 # be compared stage by stage
 STAGE_RECORD ?= runs/release_stages.txt
 stage-record:
-	scripts/stage_record.sh $(LANE) $(TOP) $(HANDOFF) $(STAGE_RECORD)
+	scripts/stage_record.sh $(LANE) $(TOP) $(ECO) $(HANDOFF) $(STAGE_RECORD)
+
+# A rebuild's record against a reference record, output by output
+STAGE_REFERENCE ?= runs/release_stages.txt
+.PHONY: stage-compare stage-compare-fault
+stage-compare:
+	scripts/stage_compare.sh $(STAGE_REFERENCE) $(STAGE_RECORD)
+
+# A record with one checksum changed must fail against its original
+stage-compare-fault:
+	@mkdir -p build/check
+	@sed 's/^\(top  *eco\.odb  *[0-9.]*  *\)[0-9a-f]*$$/\1changed/' $(STAGE_REFERENCE) > build/check/stage_record_changed.txt
+	@if scripts/stage_compare.sh $(STAGE_REFERENCE) build/check/stage_record_changed.txt > build/check/stage_compare.log; then \
+	  echo "stage compare passed a changed checksum"; exit 1; \
+	fi
+	@grep -E "^top +eco.odb +differs$$" build/check/stage_compare.log
+	@echo "stage compare fails on a changed checksum, as it must"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function checks of both levels with coverage and mutants, the lane through
+# Function checks of both levels and of the patched top with coverage and
+# mutants, the lane through
 # global placement with its structural check, early sign-off of both levels
 # and the project's floorplan and scan check, with the case that it must fail.
 CI_OUT := build/ci
 
-.PHONY: ci-function-top ci-function-lane ci-early-lane ci-early-top ci-floorplan
-ci: ci-function-top ci-function-lane ci-early-lane ci-early-top ci-floorplan
+.PHONY: ci-function-top ci-function-eco ci-function-lane ci-early-lane ci-early-top ci-floorplan
+ci: ci-function-top ci-function-eco ci-function-lane ci-early-lane ci-early-top ci-floorplan
 
 ci-function-top:
 	signoff run signoff/dpf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-top
+
+ci-function-eco: $(ECO)/src/stamp
+	signoff run signoff/dpf_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-eco
 
 ci-function-lane:
 	signoff run signoff/dpf_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-lane

@@ -638,14 +638,16 @@ register, so a counter adds in core cycle n the events that its source
 signalled in cycle n - 1.
 
 An access to a counter takes effect in the core cycle in which the core starts
-it, the cycle after the synchronized request rises with the core idle. A read
-returns the count held at the start of that cycle. A write restarts the
-counter at the events that it adds in that same cycle, so the counter then
-holds the events of that cycle (none to four) and counts on from there. The events of a
-cycle are therefore either in the value that a read started in that cycle
-returns or in the count that a write started in that cycle leaves, and no
-event is lost or counted twice at a clear. A restart never saturates, since a
-cycle adds at most four events.
+it, the first cycle in which the synchronized request is high while the core
+is idle and the core-ready flag is set. A read returns the count held at the
+start of that cycle. A write restarts the counter at the events that it adds
+in that same cycle, so the counter then holds the events of that cycle (none
+to four) and counts on from there. The events of a cycle are therefore either
+in the value that a read started in that cycle returns or in the count that a
+write started in that cycle leaves, and no event is lost or counted twice at a
+clear. A restart never saturates, since a cycle adds at most four events.
+Release 1.1 cleared the counter in that cycle instead, and lost its events;
+its RTL stays in ``rtl/``, and the change is the patch in ``eco/``.
 
 The table below gives the count after a write in core cycle n, for the events
 that the counter adds in cycles n and n + 1.

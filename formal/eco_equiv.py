@@ -20,6 +20,7 @@ PASS, FAIL, ERROR = 0, 1, 2
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="routed top netlist in Verilog")
 parser.add_argument("--gold-rev", default="", help="git revision of rtl/, the work tree when empty")
+parser.add_argument("--gold-root", default="", help="folder that holds the gold rtl/, in place of the work tree")
 parser.add_argument("--out", required=True, help="folder of logs and results")
 parser.add_argument("--design", default="designs/dpf_top.json")
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for the whole check")
@@ -72,7 +73,7 @@ lane_files = [name for name in files if not name.startswith("rtl/top/")]
 top_files = [name for name in files if not name.startswith("rtl/lane/")]
 
 # Gold from a revision is unpacked under the output folder
-rtl_root = "."
+rtl_root = args.gold_root or "."
 if args.gold_rev:
     rtl_root = os.path.join(args.out, "gold")
     os.makedirs(rtl_root, exist_ok=True)
@@ -94,7 +95,7 @@ for name in [cell_lib] + macro_libs:
     if not os.path.isfile(name):
         error(f"missing Liberty file {name}")
 
-report(f"{'gold':<22} rtl/ of {args.gold_rev or 'the work tree'}")
+report(f"{'gold':<22} rtl/ of {args.gold_rev or args.gold_root or 'the work tree'}")
 report(f"{'gate':<22} {args.netlist}")
 
 environment = dict(os.environ,

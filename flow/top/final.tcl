@@ -4,13 +4,13 @@
 
 source [file join [file dirname [info script]] views.tcl]
 read_timing_views slow
-read_db $::env(TOP_BUILD)/patch.odb
+read_db $::env(TOP_BUILD)/eco2.odb
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 set reports $::env(TOP_BUILD)/reports
 
-# The routed repair (eco.tcl, twice) and the counter patch come before, and
-# this stage changes no net. Timing is read flat on the final parasitics, by make signoff-timing.
+# The routed repair is the stage before (eco.tcl, twice), and this one changes no
+# net. Timing is read flat on the final parasitics, by make signoff-timing.
 check_antennas -report_file $reports/final.antenna.rpt
 
 # Cells that drive nothing

@@ -1,24 +1,26 @@
 # ============================================================================
-# patch.tcl  Counter restart patch on the routed top
+# counter_restart.tcl  Counter restart patch on release 1.1's final top
 # ============================================================================
 
-source [file join [file dirname [info script]] views.tcl]
-source [file join [file dirname [info script]] constrain.tcl]
-source [file join [file dirname [info script]] .. common wires.tcl]
+set flow $::env(ECO_FLOW)
+source $flow/views.tcl
+source $flow/constrain.tcl
+source [file join [file dirname [info script]] wires.tcl]
 read_timing_views {slow fast}
-read_db $::env(TOP_BUILD)/eco2.odb
+read_db $::env(ECO_BASE)/final.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
-set reports $::env(TOP_BUILD)/reports
+set build   $::env(ECO_BUILD)
+set reports $build/reports
+file mkdir $reports
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
 
-# Every net keeps its extracted parasitics. The new nets carry only their pin
-# loads, which understates their delay: the hold check below errs safe, and
-# setup on the new paths has nanoseconds to spare.
-read_spef -corner slow $::env(TOP_BUILD)/eco2.slow.spef
-read_spef -corner fast $::env(TOP_BUILD)/eco2.fast.spef
+# Every net keeps the base's extracted parasitics. The new nets carry only
+# their pin loads until the routed layout is extracted at the end.
+read_spef -corner slow $::env(ECO_BASE)/final.slow.spef
+read_spef -corner fast $::env(ECO_BASE)/final.fast.spef
 constrain_top
 
 # ============================================================================
@@ -82,6 +84,38 @@ proc forced_low {inst output pin} {
   return 1
 }
 
+# The copy of a net, itself or a net buffered from it, whose driver lies
+# nearest the given cell. Three event registers sit 0.7 to 1.3 mm from the
+# counters, and the counters' adders take their events from buffers near
+# them; a new gate on the register's own net put 1.5 mm of wire on it and
+# broke the slew limit on a trial.
+proc nearest_copy {net cell} {
+  lassign [$cell getLocation] x y
+  set best     $net
+  set distance ""
+  set queue    [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue candidate]
+    set driver [$candidate getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance eq "" || $length < $distance} {
+        set best     $candidate
+        set distance $length
+      }
+    }
+    foreach load [$candidate getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $best
+}
+
 # Clear of each counter: the one root that the inputs of all 16 drivers share
 set plan {}
 for {set counter 0} {$counter < 10} {incr counter} {
@@ -125,22 +159,64 @@ for {set counter 0} {$counter < 10} {incr counter} {
     if {![forced_low [$driver getInst] [[$driver getMTerm] getName] [[$pin getMTerm] getName]]} {
       error "PATCH [$register getName]: [[$driver getInst] getName] is not held low by the clear $clear"
     }
-    set event [[[dict get $events [expr {3 * $counter + $bit}]] findITerm Q] getNet]
+    set event [nearest_copy [[[dict get $events [expr {3 * $counter + $bit}]] findITerm Q] getNet] $register]
     lappend plan [list [expr {16 * $counter + $bit}] $register $data [$pin getNet] $event]
     puts "PATCH [$register getName]: D [$data getName] from [[$driver getInst] getName], clear [[$pin getNet] getName] (from $clear), event [$event getName]"
   }
 }
 
+# Bit 0 of every counter and bits 1 and 2 of the three per-stream counts
+if {[llength $plan] != 16} {
+  error "PATCH [llength $plan] counter bits with an event register, not 16"
+}
+
 # ============================================================================
 # Cells
 # ============================================================================
-# New cells start on the place of the pin that they serve, and the legalizer
-# moves them alone to the nearest free sites, every other cell locked. A tie
-# cell beside some cells breaks npc.2, so each new cell keeps a site free on
-# both sides. Padding the tie cells instead fails the legalizer's check on one
-# that release 1.1 placed against an SRAM halo.
-proc place_new {cells} {
-  global keep_out
+# New cells start on the place of the pin that they serve. The fillers within
+# 25 um of each are taken out, the legalizer moves the new cells alone to the
+# nearest free sites there, every other cell locked, and the free sites are
+# filled again. A tie cell beside some cells breaks npc.2, so each new cell
+# keeps a site free on both sides. Padding the tie cells instead fails the
+# legalizer's check on one that release 1.1 placed against an SRAM halo.
+
+# Boxes within the given distance of each cell's place, and the box that
+# holds them all
+proc windows {cells distance} {
+  set boxes {}
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    lappend boxes [list [expr {$x - $distance}] [expr {$y - $distance}] [expr {$x + $distance}] [expr {$y + $distance}]]
+  }
+  return $boxes
+}
+proc bounds {boxes} {
+  list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+}
+proc overlaps {box boxes} {
+  lassign $box x_low y_low x_high y_high
+  foreach other $boxes {
+    lassign $other other_x_low other_y_low other_x_high other_y_high
+    if {$x_high > $other_x_low && $x_low < $other_x_high && $y_high > $other_y_low && $y_low < $other_y_high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_new {cells skip} {
+  global keep_out removed_fillers dbu
+  set region  [windows $cells [expr {25 * $dbu}]]
+  set keep_out [met1_boxes [bounds $region] $skip]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $region]} {
+      lappend removed_fillers [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
   set blockages {}
   foreach box $keep_out {
     lappend blockages [odb::dbBlockage_create [ord::get_db_block] {*}$box]
@@ -167,6 +243,13 @@ proc place_new {cells} {
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
+  foreach cell $cells {
+    set box [$cell getBBox]
+    if {![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $region]} {
+      error "PATCH [$cell getName] placed outside the windows cleared of fillers"
+    }
+  }
+  filler_placement -prefix PATCH_FILL_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 }
 
 # Sites under another net's met1 wire or via are kept out: a new cell there
@@ -220,17 +303,7 @@ foreach entry $plan {
     dict set touched [$net getName] $net
   }
 }
-set xs {}
-set ys {}
-foreach entry $plan {
-  lassign [[lindex $entry 1] getLocation] x y
-  lappend xs $x
-  lappend ys $y
-}
-set region [list [expr {[tcl::mathfunc::min {*}$xs] - 60 * $dbu}] [expr {[tcl::mathfunc::min {*}$ys] - 60 * $dbu}] \
-  [expr {[tcl::mathfunc::max {*}$xs] + 60 * $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + 60 * $dbu}]]
-set keep_out [met1_boxes $region $touched]
-puts "PATCH [llength $keep_out] met1 shapes of other nets kept out of the new cells' sites"
+set removed_fillers {}
 
 set added   {}
 set master  [[ord::get_db] findMaster sky130_fd_sc_hd__a21o_1]
@@ -253,7 +326,8 @@ foreach entry $plan {
   }
 }
 global_connect
-place_new $added
+place_new $added $touched
+puts "PATCH [llength $keep_out] met1 shapes of other nets kept out of the new cells' sites"
 check_placement -verbose -report_file_name $reports/patch.placement.rpt
 
 set farthest 0.0
@@ -414,17 +488,7 @@ for {set pass 1} {$pass <= 3 && $last_count > 0} {incr pass} {
     incr diodes
   }
   global_connect
-  set xs {}
-  set ys {}
-  foreach diode $new_diodes {
-    lassign [$diode getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set region [list [expr {[tcl::mathfunc::min {*}$xs] - 60 * $dbu}] [expr {[tcl::mathfunc::min {*}$ys] - 60 * $dbu}] \
-    [expr {[tcl::mathfunc::max {*}$xs] + 60 * $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + 60 * $dbu}]]
-  set keep_out [met1_boxes $region $diode_nets]
-  place_new $new_diodes
+  place_new $new_diodes $diode_nets
   foreach diode $new_diodes {
     lassign [$diode getLocation] x y
     puts [format "PATCH %s at (%.2f, %.2f) on %s" [$diode getName] [expr {$x / double($dbu)}] \
@@ -453,4 +517,35 @@ if {[llength $unrouted]} {
   error "PATCH [llength $unrouted] nets left without wires: [lrange $unrouted 0 10]"
 }
 
-write_db $::env(TOP_BUILD)/patch.odb
+global_connect
+check_placement -verbose -report_file_name $reports/final.placement.rpt
+puts "PATCH [llength $removed_fillers] fillers taken out, [llength [get_cells PATCH_FILL_*]] put back"
+
+# The database is written under a temporary name, and takes its own name only
+# once the routed new and rerouted nets pass the slew and load limits at ss
+write_db      $build/final.odb.new
+write_def     $build/final.def
+write_verilog $build/final.v
+
+# ============================================================================
+# Routed check
+# ============================================================================
+# The extraction drops the router's patches from the session's database, so
+# it comes after the database is written
+define_process_corner -ext_model_index 0 max
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $build/check.slow.spef
+read_spef -corner slow $build/check.slow.spef
+report_check_types -max_slew -max_capacitance -violators > $reports/final.electrical.rpt
+set channel [open $reports/final.electrical.rpt]
+set violators [regexp -all -line {VIOLATED} [read $channel]]
+close $channel
+foreach cell [get_cells patch_restart_*] {
+  set pin [get_pins [get_full_name $cell]/X]
+  puts [format "PATCH %-18s setup %.3f ns at ss, routed" [get_full_name $cell] [get_property $pin slack_max]]
+}
+if {$violators} {
+  error "PATCH $violators slew or load violations on the routed patch, see $reports/final.electrical.rpt"
+}
+puts "PATCH no slew or load violation at ss on the routed patch"
+file rename -force $build/final.odb.new $build/final.odb

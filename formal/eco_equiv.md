@@ -104,8 +104,13 @@ A run takes 1.6 GB.
 When the induction step fails, `equiv_induct` tries each point on its own
 with every point assumed equal in the previous cycle. The list of a FAIL
 therefore holds the points whose next state differs and the named nets in
-their cone, not every point that would later diverge. A PASS is a complete
-inductive proof.
+their cone, not every point that would later diverge. A PASS is one
+induction step on register correspondence: from any state in which every
+compare point agrees, the next state agrees too. It is not checked from
+reset, flops without a reset are taken to start equal, and the reset values
+of the others are compared as `async2sync` models them. With `scan_en` and
+`test_mode` tied to 0, the scan paths and the test-mode reset bypass are not
+proven here; the scan shift simulation covers the chains.
 
 The check depends on the register names of the netlist. A flop that the ECO
 renames becomes free state and fails the proof rather than passing it, and
