@@ -15,7 +15,7 @@ ECO_OPENROAD := openroad -no_init -no_splash -exit
 # Patched sources
 # ----------------------------------------------------------------------------
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.svh tb/models/*.sv)) designs/dpf_top.json
-ECO_RTL      = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
 $(eval $(call content_stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCH) eco/design.py,))
 $(ECO)/src/stamp: $(ECO)/src.sum
@@ -30,7 +30,7 @@ $(ECO)/src/stamp: $(ECO)/src.sum
 # sign-off compares with the patched layout's netlist
 $(eval $(call content_stamp,$(ECO)/synth.sum,$(ECO)/src/stamp $(TOP_SDC_ALL) $(TOP_SRAM_LEFS) $(TOP_SRAM_LIBS) $(TOP_LANE_LEF) $(TOP_LANE_LIBS_SLOW) $(TOP_FLOW)/config.mk,$(FLOW_HOME)))
 $(ECO)/synth.v: TOP := $(ECO)
-$(ECO)/synth.v: TOP_RTL = $(ECO_RTL)
+$(ECO)/synth.v: TOP_RTL := $(ECO_RTL)
 $(ECO)/synth.v: $(ECO)/synth.sum
 	@mkdir -p $(ECO)/logs
 	@$(TOP_ORFS) clean_synth > /dev/null
