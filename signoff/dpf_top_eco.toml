@@ -13,11 +13,7 @@ synth = "build/eco/synth.v"
 odb   = "build/eco/final.odb"
 gds   = "build/eco/final.gds"
 
-# Only the patch's cells and nets may differ from release 1.1's final top.
-# The fillers of the region around the new cells are taken out and placed
-# again, under new names.
+# Only the patch's cells and nets may differ from release 1.1's final top
 [frozen]
-start  = "build/top/final.odb"
-keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the fillers around the new cells are taken out, and the free sites left are filled again by the patch"
+start = "build/top/final.odb"
+keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
