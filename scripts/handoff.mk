@@ -191,7 +191,7 @@ INTEGRATION_WORK    ?= $(HANDOFF)/integration
 INTEGRATION_SUMMARY ?= $(TIMING)/summary.top.txt
 INTEGRATION_OUT     ?= doc/generated/integration_tables.rst
 INTEGRATION_TABLES   = $(PYTHON) scripts/handoff/integration_tables.py --layout "$(INTEGRATION_LAYOUT)" \
-                       --top $(TOP) --lane $(LANE) --views $(INTEGRATION_VIEWS)
+                       --top $(HANDOFF_TOP) --floorplan-log $(TOP)/logs/floorplan.log --lane $(LANE) --views $(INTEGRATION_VIEWS)
 
 .PHONY: integration-tables integration-tables-fault
 # Sessions run one after another whatever -j is given, to keep to the

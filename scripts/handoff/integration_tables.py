@@ -318,6 +318,7 @@ def main():
     parser.add_argument("--lane", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--floorplan-log", default="", help="the top's floorplan log, from --top when empty")
     parser.add_argument("--rows", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -330,7 +331,7 @@ def main():
 
     # Pins by edge
     pins = read_abstract(os.path.join(views, "dpf_top.lef"))
-    regions = read_regions(os.path.join(arguments.top, "logs", "floorplan.log"))
+    regions = read_regions(arguments.floorplan_log or os.path.join(arguments.top, "logs", "floorplan.log"))
     pin_table = table("Pin groups by edge",
                       ["Pins", "Edge", "Layer", "Region (um)", f"{layout[0].upper()}{layout[1:]} (um)"],
                       pin_rows(pins, regions))
