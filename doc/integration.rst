@@ -8,10 +8,12 @@ and a 64-bit vertex stream on the 75 MHz core clock ``clk_core``, sends the four
 displaced candidates of highest transverse energy of each frame on a 64-bit
 stream, and is configured through a 32-bit AHB-Lite slave on the 50 MHz fabric
 clock ``hclk``. It holds four copies of the hardened partition ``dpf_lane`` and
-six SRAM macros, and routes on met1 to met5. The layout of release 1.1 is
-top route 18, which keeps route 14's floorplan and pins. Figures are from
-top route 14, the layout of release 1.0, unless
-another run is named. The block is not signed off (section 7).
+six SRAM macros, and routes on met1 to met5. The layout of release 1.2 is
+release 1.1's top route 18 with a functional patch of 16 cells in the
+configuration block, which keeps route 14's floorplan and pins. The tables
+of sections 1, 2 and 6 are generated from release 1.2's views. Other
+figures are from top route 14, the layout of release 1.0, where that run is
+named. The block is signed off (section 7).
 
 1 Outline and pins
 ==================
@@ -69,11 +71,11 @@ registers are those that the hand-off SDC names.
 Every port budget counts from its clock's reference register, the register
 whose clock arrival lies nearest the mean arrival over that clock's registers
 at every corner. The constraints choose it with ``-reference_pin``, and the
-hand-off SDC names the one of its build. In top route 14 these are
-``u_config.cal_wdata[25]$_DFF_P_`` for ``clk_core`` and
-``u_ahb_bridge.ahb_hrdata[9]$_DFF_PN0_`` for ``hclk``, with the arrivals
+hand-off SDC names the one of its build. In release 1.2 these are
+``u_vertex_bcast.g_fill[3].east_pair_q[21]$_DFF_PN0_`` for ``clk_core`` and
+``u_ahb_bridge.request_wdata[14]$_DFFE_PP_`` for ``hclk``, with the arrivals
 of section 2. Counted from the edge at the ``clk_core`` pin, a cluster input
-therefore has 5.55 + 5.3 = 10.85 ns at ss. The budgets are listed below.
+therefore has 5.59 + 5.3 = 10.89 ns at ss. The budgets are listed below.
 
 .. table:: Port budgets, from the reference register's clock edge
 
@@ -234,26 +236,21 @@ the netlists and every lane copy's parasitics, one corner a session:
 
 Each model gives ``clk_core`` and ``hclk`` a ``min_clock_tree_path`` and a
 ``max_clock_tree_path``, the earliest and latest arrival at a clock sink
-inside the block, from an ideal edge at the pin and without derates. A lane
-counts as the arrival at its clock pin plus the tree of the lane's Liberty
-view, whose shortest and longest paths take 1.93 and 2.22 ns at ss. The
-rising-edge figures of ``clk_core`` are compared below with the earliest and
-latest register of flat timing under the same conditions (|table layout|, ns),
-which reads the hand-off netlists and every lane copy's parasitics one corner
-a session.
+inside the block, from an ideal edge at the pin and without derates. The
+models are characterized on the flat netlists with every lane copy's own
+parasitics, one corner a session, so each lane counts with its own tree under
+the slew that the top delivers at its clock pin. The rising-edge figures of
+``clk_core`` are compared below with the earliest and latest register of flat
+timing under the same conditions (|table layout|, ns).
 
 .. include:: generated/integration_tables.rst
    :start-after: .. Clock-tree paths against flat timing
 
-Every other clock-tree figure of both clocks is within 1 ps of flat timing.
-At ss the model's minimum is the earliest register of ``u_lane1`` as the
-lane's view places it, 1.93 ns behind the lane's clock pin (2.82 ns). The
-view's tree was characterized with an ideal edge at that pin, while the top
-delivers 0.53 to 0.59 ns of slew there. Flat timing therefore puts that
-register 0.23 ns later, and the block's earliest register is
-``u_vertex_ring.ring_write_addr[0]``, so the model's minimum is 0.04 ns early.
-The slow model of release 1.0 was written before the lanes' trees were
-counted and gives 2.82 ns, the arrival at ``u_lane1/clk_core`` alone.
+Every clock-tree figure of both clocks equals flat timing within 0.1 ps. The
+earliest register is ``u_vertex_ring.ring_write_addr[0]`` and the latest
+``u_lane3/valid[1]``. The models of release 1.1 read the lanes as their
+Liberty views, characterized with an ideal edge at the lane's clock pin, and
+put the latest register 17 to 75 ps early.
 
 The port budgets count from a reference register near the mean clock arrival
 (section 3), and that mean depends on how the lanes are read. With the lanes
@@ -275,47 +272,37 @@ has 0.04 ns more slack. The figures of top route 14 are given below.
    flat timing         netlists, SPEF  ``u_lane2/u_match.s17_key[86]``       5.498         +0.242
    ==================  ==============  ====================================  ============  ======
 
-The hand-off SDC picks its register at all three corners at once, which
-gives ``u_config.cal_wdata[25]$_DFF_P_`` (section 3).
+The hand-off SDC picks its register at all three corners at once, which in
+release 1.2 gives ``u_vertex_bcast.g_fill[3].east_pair_q[21]$_DFF_PN0_``
+(section 3).
 
 7 Known weaknesses
 ==================
 
-Sign-off of top route 18, the layout of release 1.1, ended
-``SIGNOFF PASS dpf_top`` with 30 checks passed, among them routing, DRC,
-LVS, antennas, slew and capacitance at every corner, slack at every corner
-and mode (setup +0.364 ns at ss, hold +0.088 ns at ff), clocks (clock-pin
-slew 136 ps at tt against 150 ps, port skews) and IR drop. Flat timing
-across both levels meets every limit at both corners (insertion 5.939 ns,
-skew 0.663 ns at ss). The faults of the views are listed below with their
-figures.
+Sign-off of release 1.2, release 1.1's top route 18 with the counter
+restart patch, ended ``SIGNOFF PASS dpf_top_eco`` with every check passed,
+among them routing, DRC, LVS, antennas, slew and capacitance at every corner,
+slack at every corner and mode (setup +0.360 ns at ss, hold +0.089 ns at ff),
+clocks (clock-pin slew 136 ps at tt against 150 ps, port skews) and IR drop.
+Flat timing across both levels meets every limit at both corners (insertion
+5.939 ns, skew 0.663 ns at ss, as in release 1.1). The models of every corner
+meet flat timing within 20 ps on all 4,113 port figures. The remaining faults
+of the views are listed below.
 
 .. table:: Known weaknesses
 
    ====================  ============================  ==============================================================
    Item                  Run                           Figure
    ====================  ============================  ==============================================================
-   Model of lane chains  hand-off check, top route 18  ``scan_in`` and ``scan_out`` 0 to 23 off by up to 0.27 ns at
-                                                       ss (0.11 ns at tt, 0.05 ns at ff), 259 of 4,113 port figures.
-                                                       Every other port is within 20 ps (route 14: 245 figures, up
-                                                       to 0.25 ns).
-   Model clock paths     hand-off views, top route 18  The slow model of release 1.1 gives ``clk_core`` a
-                                                       ``min_clock_tree_path`` of 4.876 ns (rise) with the lanes'
-                                                       own trees. Release 1.0's gave 2.82 ns, the arrival at
-                                                       ``u_lane1/clk_core`` alone (section 6)
    Scan pins untimed     constraints                   ``scan_en`` and ``test_mode`` held by case analysis in both
                                                        modes, no at-speed capture timed
    Reset in simulation   testbench                     ``test_mode`` held high for the first 2 ns of reset
    ====================  ============================  ==============================================================
 
-The lane chains differ because the lane's Liberty views are characterized
-with an ideal clock edge at the lane's clock pin, while the top delivers 0.53
-to 0.59 ns of slew there at ss. The model is optimistic in hold on most of
-those ``scan_in`` pins, in setup on some of them at each corner, and in the
-latest output time on those ``scan_out`` pins, so they must be timed flat or
-given 0.25 ns of margin at ss. The minimum clock-tree path of the release
-1.0 slow model leaves out the lanes' trees, so the chip's tree must be
-balanced on the flat figures of section 2 or on a model written again. Only
+The models of release 1.1 missed flat timing by up to 0.27 ns on the lane
+chains' ``scan_in`` and ``scan_out`` pins, and placed the latest register up
+to 75 ps early, because they read the lanes as their Liberty views; the
+models of release 1.2 are characterized flat and carry neither fault. Only
 the flow times ``scan_en`` (three core periods for setup), so the chip must
 time its own ``scan_en`` distribution. The testbench holds ``test_mode`` high while both
 resets are asserted, so that a reset synchronizer that powers up low still
