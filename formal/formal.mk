@@ -62,7 +62,7 @@ equiv-top:
 # unproven, a flop moved to hclk must stop the check at its clock domain
 # test, and a restart cell on another counter's clear or on the event before
 # its register must fail at that counter bit.
-equiv-top-fault: $(ECO)/src/stamp
+equiv-top-fault: build/eco/src/stamp
 	@mkdir -p $(EQUIV)/fault $(EQUIV)/fault-clock
 	@$(PYTHON) tests/cases/eco_equiv_unpatched.py $(EQUIV_FAULT_NETLIST) $(EQUIV)/fault/unpatched.v
 	@status=0; \
