@@ -1,24 +1,20 @@
 ====================
-dpf_top: Release 1.1
+dpf_top: Release 1.2
 ====================
 
-Release 1.1 is the second hand-off of ``dpf_top``, the displaced-photon
-pointing engine, with its hardened lane partition ``dpf_lane``. Its layout is
-top route 18 on lane rebuild 2. Both levels are signed off: sign-off passes
-every check of both, with and without the release bars, and every one of the
-project's own scripts passes, flat timing across both levels included.
-
-Release 1.0 (top route 14) handed off a top that was not signed off, with
-184 slew pins, one capacitance pin and 8 antenna nets open. Release 1.1
-changes the placement, global route, detailed route and routed repair stages
-at the causes of those misses (``runs/top_route15.rst``,
-``runs/top_route16.rst``). The RTL, constraints, floorplan and lane are those
-of release 1.0.
+Release 1.2 is the third hand-off of ``dpf_top``, the displaced-photon
+pointing engine, with its hardened lane partition ``dpf_lane``. It is release
+1.1's layout, top route 18 on lane rebuild 2, with one functional change made
+on the signed-off top as an ECO: a write to a counter restarts it at the
+events of its own core cycle, where release 1.1 cleared it and lost them
+(specification, section 9.5). Both levels are signed off: sign-off passes
+every check of the lane and of the patched top, with and without the release
+bars, and every one of the project's own scripts passes on the patched top.
 
 1 Contents
 ==========
 
-The release is the repository at commit ``c95f704`` or a later commit that
+The release is the repository at commit ``6673019`` or a later commit that
 changes only documents and run records, and the files that ``make`` builds
 from it. The table lists where each part is found.
 
@@ -27,21 +23,84 @@ from it. The table lists where each part is found.
    ===============================  ==============================================================
    Part                             Where
    ===============================  ==============================================================
-   RTL of both levels               ``rtl/``, ``rtl/lane/``, ``rtl/top/``
+   RTL of both levels, release 1.1  ``rtl/``, ``rtl/lane/``, ``rtl/top/``
    Testbenches, reference model     ``tb/``
+   Change after release 1.1         ``eco/counter_restart.patch`` (RTL and bench), applied by
+                                    ``make`` to a copy of the sources in ``build/eco/src/``
    Constraints by level and mode    ``constraints/``
-   Flow scripts                     ``flow/lane/``, ``flow/top/``, ``flow/common/``
-   Sign-off configurations          ``signoff/``; ``signoff/pending`` holds no item
+   Flow scripts                     ``flow/lane/``, ``flow/top/``, ``flow/common/``; the patch
+                                    on the routed top in ``eco/counter_restart.tcl``
+   Sign-off configurations          ``signoff/dpf_lane.toml``, ``signoff/dpf_top_eco.toml`` (the
+                                    patched top); ``signoff/dpf_top.toml`` is release 1.1's top;
+                                    ``signoff/pending`` holds no item
    Specification and notes          ``doc/specification.rst``, ``doc/interface.rst``,
                                     ``doc/integration.rst``, ``doc/design_review.rst``
-   Run records                      ``runs/``; each stage output's checksum and run time in
-                                    ``runs/release_stages.txt`` (``make stage-record``)
-   Hand-off views                   ``build/handoff/`` from ``make handoff``: assembled GDS, LEF,
-                                    Liberty at ss, tt and ff, netlists with and without supply
-                                    pins, SPEF of both levels at each corner, SDC by mode
+   Run records                      ``runs/``; the patch in ``runs/release_1_2.rst``; each stage
+                                    output's checksum and run time in ``runs/release_stages.txt``
+   Hand-off views                   ``build/handoff/`` from ``make handoff``, of the patched top:
+                                    assembled GDS, LEF, Liberty at ss, tt and ff, netlists with
+                                    and without supply pins, SPEF of both levels, SDC by mode
    ===============================  ==============================================================
 
-2 Rebuilding
+2 The change
+============
+
+A write to one of the ten counters used to clear it in the core cycle in
+which the core starts the access, and an event counted in that cycle was
+lost, up to four at once on the per-stream counts. The counter now restarts
+at the events that it adds in that cycle. A read started in the same cycle
+returns the count before it, so every event is either read or kept
+(specification, section 9.5; interface, register map and collision table).
+The RTL change is three lines of ``dpf_config.sv``, in
+``eco/counter_restart.patch`` with the bench's model and its ``counters``
+run, which sweeps a burst of one to four events across a read and an
+identical write for every counter, near saturation too. On release 1.1's RTL
+that run fails with 23 errors, one for each offset at which the write's
+cycle loses events (``runs/counter_restart_bench.txt``). The change after
+RTL freeze was reviewed (``doc/design_review.rst``, F1 to F8).
+
+3 How it was made
+=================
+
+Release 1.1's RTL, bench and flow scripts stay as they were, so ``make``
+rebuilds release 1.1's databases, and the patch is a script on its final top.
+Before the patch, release 1.1 was built from an empty build folder in a clean
+clone: all 41 layout outputs of both levels came out with release 1.1's
+checksums (``runs/release_1_1_rebuild.txt``). ``eco/counter_restart.tcl``
+then finds the counter and event registers and each counter's clear by
+query, adds one ``a21o_1`` for each of the 16 counter bits that an event
+reaches, places the cells beside their registers on sites cleared of fillers
+and free of other nets' met1, reroutes only the 58 nets whose pins changed
+with every other net's wires held fixed and checked unchanged, fills the
+sites again, and stops on any slew or load violation of the extracted
+result. ``formal/eco_equiv.py`` proves the patched netlist equivalent to the
+patched RTL. ``runs/release_1_2.rst`` is the full record.
+
+4 ECO record
+============
+
+The table sums up what the patch changed against release 1.1's final top,
+as the patch record and the sign-off command's ``frozen`` check give it.
+
+.. table:: What the patch changed
+
+   ==================================  ====================================================
+   Item                                Release 1.2 against release 1.1
+   ==================================  ====================================================
+   Cells added                         16 ``sky130_fd_sc_hd__a21o_1`` (``patch_restart_*``)
+   Cells moved, removed or resized     none
+   Fillers                             1,309 taken out, 1,308 put back, within 25 um of the
+                                       new cells
+   Nets rerouted                       58, all with changed pins; 23,694 kept exactly
+   Clock nets                          none changed; flat clock report equal to the ps
+   GDS                                 20 of 53 layers differ, in 29 clusters, all inside
+                                       the boxes of the patch's cells and nets; lane and
+                                       SRAM cells identical
+   Cell area, wire length              +121 um2 (314,108 um2), +1,590 um (3.489 m)
+   Equivalence to the patched RTL      8,084 of 8,084 points proven
+   ==================================  ====================================================
+
+5 Rebuilding
 ============
 
 The release is rebuilt from a clean clone with the commands below, in this
@@ -50,38 +109,87 @@ exactly at that count.
 
 .. code-block:: sh
 
-   make layouts     # both levels to GDS
-   make signoff     # sign-off command on each level, then the project's scripts
-   make handoff     # hand-off views and their check against flat timing
+   make layouts     # both levels to GDS, then the patch on the top (build/eco)
+   make signoff     # sign-off on the lane and the patched top, then the project's scripts
+   make handoff     # hand-off views of the patched top and their check against flat timing
    make release     # both levels again, with the release bars, and the stage record
 
-Release 1.1 was built in the clone that built release 1.0 from an empty
-build folder. The stages are redone by the content of their inputs, so the
-lane's stages up to its detailed route were kept from that clean build,
-whose inputs had not changed. ``make layouts`` ran the lane's final stage
-again (28 minutes; its Liberty views and abstract came out identical to
-release 1.0's) and every top stage from the floorplan on. As the flow
-changed it was started again from the stage that a change touched: the
-detailed route at ``431011c`` (top route 16), the routed repair at
-``f383b0e`` (top route 17) and at ``5d4a73c`` (top route 18). A last
-``make layouts`` at ``c95f704``, after the release run, redid no stage, since
-no stage's inputs had changed in content. The stage times of route 18 at eight threads were 6 minutes for placement,
-5 for the tree, 28 for the global route, 18 for the detailed route, 8 and 17
-for the two repair rounds, and under a minute for the final stage and the
-GDS.
+Release 1.2 was built in the clone that had just built release 1.1 from an
+empty build folder (``make -j2 layouts``, 7,826 s at ``da649a8``). There
+``make layouts`` at ``afe0dd8`` redid no stage of either level and added the
+patch's stages in 254 s, the patch itself 224 s. The sign-off command and the
+scripts then ran as separate targets of ``make signoff``, some side by side,
+and ``make handoff`` and ``make release`` followed. A build of release 1.2
+from an empty build folder was not timed.
 
-The sign-off command then judged route 18 in the same clone: the lane's run
-of ``make signoff`` at ``431011c`` (the lane has not changed since),
-``signoff run signoff/dpf_top.toml --record`` at ``8a57094``, which wrote
-route 18's figures into ``runs/signoff.csv``, ``make signoff-scripts`` and
-``make handoff`` at ``5d4a73c``, and ``make release`` at ``c95f704``. The
-parts of ``make signoff`` were run as separate targets, two of them side by
-side. Lines from the logs are in ``runs/release_1_1.txt``.
-
-3 Figures
+6 Figures
 =========
 
-The figures below are those of the release. Sign-off figures are from the
+The figures of release 1.2 are given against release 1.1's. Sign-off figures
+are from the sign-off command, and flat figures from the flat timing script.
+
+.. table:: Release figures
+
+   ==================================  ================  =====================  =====================
+   Figure                              Limit             Release 1.1            Release 1.2
+   ==================================  ================  =====================  =====================
+   Setup slack at ss, sign-off         0                 top +0.364 ns          top +0.360 ns
+   Hold slack at ff, sign-off          0                 top +0.088 ns          top +0.089 ns
+   Setup and hold slack, flat          0                 +0.307, +0.080 ns      +0.303, +0.080 ns
+   ``clk_core`` insertion, flat        6.0 ns            5.939 ns at ss         5.939 ns at ss
+   ``clk_core`` skew, flat             0.8 ns            0.663 ns at ss         0.663 ns at ss
+   Slew and capacitance, top           limits            no pin over            no pin over
+   Antenna nets, top                   none              none                   none
+   Static IR drop, top                 2.0%              0.552% on the          0.552% on the
+                                                         workload               workload
+   Hold buffers, top                   8%                3.14%                  3.14%
+   Model figures off flat timing       20 ps             259 of 4,113           none of 4,113
+   Throughput                          300 Mclusters/s   300.01                 300.01
+   Power on the workload               none              232.3 mW               232.3 mW
+   ==================================  ================  =====================  =====================
+
+The lane is release 1.1's, with its figures (section 8).
+
+7 Verdicts
+==========
+
+The table gives the last line of each run of release 1.2.
+
+.. table:: Verdicts of release 1.2
+
+   ============================  ==========================================================
+   Run                           Verdict
+   ============================  ==========================================================
+   sign-off, lane                ``SIGNOFF PASS dpf_lane``, 29 checks passed
+   sign-off, patched top         ``SIGNOFF PASS dpf_top_eco``, 31 checks passed, with
+                                 ``--record``
+   project scripts               every script passes on the patched top: four-state,
+                                 scan shift through all 32 chains, flat timing at both
+                                 corners and modes, hold buffers, utilization, channels,
+                                 IR drop, the patch record, the GDS comparison and the
+                                 equivalence proof
+   ``make handoff``              merged GDS reads back with every cell resolved; no model
+                                 figure misses flat timing, worst 2 ps
+   ``make release``, lane        ``SIGNOFF PASS dpf_lane``, 29 checks passed
+   ``make release``, top         ``SIGNOFF PASS dpf_top_eco``, 32 checks passed, the record
+                                 of release 1.2's figures and ``frozen`` among them
+   ============================  ==========================================================
+
+8 Release 1.1
+=============
+
+Release 1.1 (top route 18) was the first signed-off hand-off. It changed the
+placement, global route, detailed route and routed repair stages of release
+1.0 at the causes of its slew, capacitance and antenna misses
+(``runs/top_route15.rst``, ``runs/top_route16.rst``). It was built in the
+clone that had built release 1.0 from an empty build folder and judged at
+``8a57094`` (figures recorded) and ``c95f704`` (release bars); lines from its
+logs are in ``runs/release_1_1.txt``.
+
+8.1 Figures
+-----------
+
+The figures below are those of release 1.1. Sign-off figures are from the
 sign-off command, and flat figures from the flat timing script of
 ``make signoff-scripts``.
 
@@ -110,8 +218,8 @@ sign-off command, and flat figures from the flat timing script of
    Power on the workload               none              top 232.3 mW, 38.9 mW a lane
    ==================================  ================  ====================================================
 
-4 Listed misses
-===============
+8.2 Listed weaknesses
+---------------------
 
 No check of sign-off or of the project's scripts is open. The items below
 are weaknesses that no check fails, listed with the README's others.
@@ -130,8 +238,8 @@ are weaknesses that no check fails, listed with the README's others.
                                  stay at 90 to 100% of their tracks
    ============================  ===============================================================
 
-5 Verdicts
-==========
+8.3 Verdicts
+------------
 
 The table gives the last line of each run.
 

@@ -89,18 +89,18 @@ patched area with the new cells marked and every changed shape in red.
 
 .. table:: Release 1.1 against 1.2
 
-   ==========================  ==============  ==============
-   Figure                      Release 1.1     Release 1.2
-   ==========================  ==============  ==============
-   Cell area, sign-off         313,987 um2     314,108 um2
-   Wire length, sign-off       3.487 m         3.489 m
-   Setup slack at ss, sign-off +0.364 ns       +0.360 ns
-   Hold slack at ff, sign-off  +0.088 ns       +0.089 ns
-   Setup slack at ss, flat     +0.307 ns       +0.303 ns
-   Hold slack at ff, flat      +0.080 ns       +0.080 ns
-   ``clk_core`` flat clock     5.939 ns, skew  5.939 ns, skew
-                               0.663 ns        0.663 ns
-   ==========================  ==============  ==============
+   ============================  ==============  ==============
+   Figure                        Release 1.1     Release 1.2
+   ============================  ==============  ==============
+   Cell area, sign-off           313,987 um2     314,108 um2
+   Wire length, sign-off         3.487 m         3.489 m
+   Setup slack at ss, sign-off   +0.364 ns       +0.360 ns
+   Hold slack at ff, sign-off    +0.088 ns       +0.089 ns
+   Setup slack at ss, flat       +0.307 ns       +0.303 ns
+   Hold slack at ff, flat        +0.080 ns       +0.080 ns
+   ``clk_core`` insertion, flat  5.939 ns        5.939 ns
+   ``clk_core`` skew, flat       0.663 ns        0.663 ns
+   ============================  ==============  ==============
 
 The flat clock report is release 1.1's at every corner and mode to the
 picosecond, since no clock net changed. The worst setup path, from
@@ -132,8 +132,11 @@ as well.
    ``signoff run signoff/dpf_top_eco.toml``         ``SIGNOFF FAIL``: 30 passed; ``frozen`` failed on
    (``afe0dd8``)                                    an exception that matched no change, ``record``
                                                     had no row
-   ``signoff run signoff/dpf_top_eco.toml``         see ``release_1_2.txt``
-   ``--record`` (``908f7f6``)
+   ``signoff run signoff/dpf_top_eco.toml``         ``SIGNOFF PASS dpf_top_eco``, 31 checks, 895 s;
+   ``--record`` (``908f7f6``)                       figures written to ``signoff.csv``
+   ``make release`` (``6673019``)                   ``SIGNOFF PASS dpf_lane``, 29 checks, and
+                                                    ``SIGNOFF PASS dpf_top_eco``, 32 checks, with
+                                                    the release bars; stage record written
    four-state, scan shift, flat timing, physical    every script passes on the patched top
    ``make eco-equiv``                               PASS, 8,084 points
    ``make handoff``                                 0 of 4,113 model figures miss, worst 2 ps

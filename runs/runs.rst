@@ -62,6 +62,8 @@ reach the stage that gives the figure.
    top route 16            top    final             +0.274      0.00      +0.080    108       0      313,670      top_route16.rst
    top route 17            top    final             -           -         -         108       -      -            top_route16.rst
    top route 18            top    final             +0.307      0.00      +0.080    108       0      313,987      top_route16.rst
+   release 1.1 rebuild     both   final             +0.307      0.00      +0.080    108       0      313,987      release_1_1_rebuild.txt
+   release 1.2 patch       top    patch, final      +0.303      0.00      +0.080    -         0      314,108      release_1_2.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -122,3 +124,9 @@ Routes 16 and 18 are timed flat like route 15, their overflow is that of the
 first global route (9 after the second), and their area is sign-off's cell
 area. Route 17 shares route 16's detailed routes and was judged by the
 classification script alone. Route 18 is the layout of release 1.1.
+
+The release 1.1 rebuild is both levels built from an empty build folder in a
+clean clone at ``da649a8``; every layout output came out with route 18's
+checksum, so its figures are route 18's. The release 1.2 patch is the counter
+restart ECO on that build's final top, timed flat like route 18, with
+sign-off's cell area; it has no global route of its own.

@@ -13,39 +13,39 @@ on one 64-bit stream. Configuration is a 32-bit AHB-Lite slave on its own clock.
 The top level holds four copies of one hardened partition, `dpf_lane`, and six
 sky130 SRAM macros (four calibration tables and two vertex ring memories).
 
-<img src="runs/top_final.png" width="540" alt="Top level, routed (top route 18, release 1.1): metal of the top and one level down">
+<img src="runs/top_final.png" width="540" alt="Top level, routed (top route 18, release 1.1, which release 1.2 patches in 16 cells): metal of the top and one level down">
 
 ## Targets and results
 
 The table gives every target of the specification and the measured figure
-with the run that made it. The figures are those of release 1.1
-(`doc/release.rst`): top route 18 on lane rebuild 2, built by `make layouts`
-(the routed repair last at commit `5d4a73c`) in the clone whose build folder
-held release 1.0's clean build, judged by the sign-off command at `8a57094`
-(recording its figures), the project's scripts and `make handoff` at
-`5d4a73c` and `make release` at `c95f704` (`doc/release.rst`, section 2;
-`runs/top_route16.rst`, section 5). Where an earlier route did better, its
-figure is given too.
+with the run that made it. The figures are those of release 1.2
+(`doc/release.rst`): release 1.1's top route 18 on lane rebuild 2 with the
+counter restart patch of 16 cells, built by `make layouts` at `afe0dd8` on a
+build of release 1.1 from an empty build folder, judged by the sign-off
+command and the project's scripts at `afe0dd8` and `908f7f6` (recording its
+figures), `make handoff` at `afe0dd8` and `make release` at `6673019`
+(`runs/release_1_2.rst`). Release 1.1's figure is given where the patch
+moved it, and an earlier route's where it did better.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.510 ns, top +0.364 ns, both signed off; top flat +0.307 ns, passing at every corner and mode | lane rebuild 2, top route 18 |
-| Hold at ff | met | lane +0.066 ns, top +0.088 ns, both signed off; top flat +0.080 ns | lane rebuild 2, top route 18 |
+| Core clock, setup at ss 1.60 V 100 C | 13.333 ns | lane +1.510 ns, top +0.360 ns, both signed off (release 1.1: +0.364 ns); top flat +0.303 ns, passing at every corner and mode (release 1.1: +0.307 ns) | lane rebuild 2, release 1.2 |
+| Hold at ff | met | lane +0.066 ns, top +0.089 ns, both signed off; top flat +0.080 ns | lane rebuild 2, release 1.2 |
 | Fabric clock | 20.0 ns, asynchronous | constrained, early sign-off passes | CI |
 | Scan shift | 40.0 ns | lane +28.2 ns setup, signed off | lane sign-off |
 | Uncertainty | 0.4 / 0.6 ns setup, 50 ps hold | in the constraints, sign-off `sdc` passes | lane sign-off |
-| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 97 on hclk; shift simulation passes through all 32 chains on top route 18 | `make signoff-scan` |
+| Scan chains | under 800 flops | lane 6 chains of 445 to 450; top 24 lane chains, 7 of 607 on clk_core, 1 of 97 on hclk; shift simulation passes through all 32 chains on release 1.2 | `make signoff-scan` |
 | Port budgets | clusters 5.3, vertices 6.0, candidates 6.7, AHB 10 ns | constrained at mean arrival, early sign-off passes | CI |
 | Clock pin | southwest corner | 24.7 um from the corner | top floorplan |
 | Outline | 1.5:1, square partitions | top 3052.10 x 2034.56 um; lane 687.24 x 685.44 um | top floorplan |
 | Partition utilization | 50% | 50.1% at floorplan, without fill or taps | `make signoff-physical` on lane rebuild 2 |
-| Top utilization | 45% of what SRAMs and halos leave | 45.0%, channels 33.12 um | `make signoff-physical` on top route 18 |
+| Top utilization | 45% of what SRAMs and halos leave | 45.0%, channels 33.12 um | `make signoff-physical` on release 1.2 |
 | Plain channels | at most 40 um | 33.12 um | top floorplan |
 | Layers | lane met1 to met4, top met1 to met5 | as required | sign-off of both levels |
-| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.021% on the workload, signed off, and 0.166% at a pessimistic 97.3 mW; top 0.552% on the workload, signed off, and 1.637% at a pessimistic 435.3 mW | lane rebuild 2, `make signoff-physical` and sign-off on top route 18 |
-| Clock insertion delay | at most 6.0 ns | lane alone 2.49 ns mean at ss (plan 1.5 ns, missed, `runs/lane_rebuild.rst`); flat 5.939 ns at ss, met with 61 ps to spare (route 14: 5.935 ns, route 12: 6.031 ns, route 10: 6.203 ns); `hclk` 2.938 ns (route 9: 7.433 ns) | lane rebuild 2, top routes 18, 14, 12, 10, 9 |
-| Clock skew | at most 0.8 ns | lane alone 0.29 ns; flat 0.663 ns at ss, met (0.288 ns at ff; route 16: 0.797 ns, route 14: 0.744 ns, route 13: 0.878 ns, route 10: 1.437 ns); `hclk` 0.202 ns (route 9: 3.500 ns) | lane rebuild 2, top routes 18, 16, 14, 13, 10 |
-| Hold buffers | under 8% of cell area | lane 2.38%, top 3.14% (route 14: 5.08%) | `make signoff-physical` on lane rebuild 2 and top route 18 |
+| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.021% on the workload, signed off, and 0.166% at a pessimistic 97.3 mW; top 0.552% on the workload, signed off, and 1.637% at a pessimistic 435.3 mW | lane rebuild 2, `make signoff-physical` and sign-off on release 1.2 |
+| Clock insertion delay | at most 6.0 ns | lane alone 2.49 ns mean at ss (plan 1.5 ns, missed, `runs/lane_rebuild.rst`); flat 5.939 ns at ss, met with 61 ps to spare, as in release 1.1 (route 14: 5.935 ns, route 12: 6.031 ns, route 10: 6.203 ns); `hclk` 2.938 ns (route 9: 7.433 ns) | lane rebuild 2, release 1.2, top routes 14, 12, 10, 9 |
+| Clock skew | at most 0.8 ns | lane alone 0.29 ns; flat 0.663 ns at ss, met (0.288 ns at ff; route 16: 0.797 ns, route 14: 0.744 ns, route 13: 0.878 ns, route 10: 1.437 ns); `hclk` 0.202 ns (route 9: 3.500 ns) | lane rebuild 2, release 1.2, top routes 16, 14, 13, 10 |
+| Hold buffers | under 8% of cell area | lane 2.38%, top 3.14% (route 14: 5.08%) | `make signoff-physical` on lane rebuild 2 and release 1.2 |
 | Latency | 32 cycles | 26 for a lone frame, 29 worst measured | bench `frames` |
 | Throughput | 300 Mclusters/s | 300.01 | bench `workload` |
 
@@ -59,21 +59,31 @@ lies further from the estimate.
 
 ## Status
 
-Release 1.1 (`doc/release.rst`, top route 18): the sign-off command gives
-`SIGNOFF PASS dpf_lane` with 29 checks and `SIGNOFF PASS dpf_top` with 30
-checks, with and without the release bars, and every one of the project's
-own scripts passes, flat timing across both levels included (insertion
-5.939 ns, skew 0.663 ns at ss). `signoff/pending` holds no item. Both levels
-are signed off.
+Release 1.2 (`doc/release.rst`): the sign-off command gives
+`SIGNOFF PASS dpf_lane` with 29 checks and `SIGNOFF PASS dpf_top_eco` with
+31 checks on the patched top, among them `frozen` against release 1.1's
+final top, and every one of the project's own scripts passes on the patched
+top, flat timing across both levels included (insertion 5.939 ns, skew
+0.663 ns at ss, release 1.1's to the picosecond). The patched netlist is
+proven equivalent to the patched RTL. `make release` gives the same verdicts
+with the release bars (29 and 32 checks, the record of release 1.2's
+figures included). `signoff/pending` holds no item. Both levels are signed
+off.
+
+Release 1.2 changes one function after release 1.1: a write to a counter
+restarts it at the events of its own core cycle, where release 1.1 cleared
+it and lost them. The change is a patch in `eco/` on a copy of the sources,
+and a script on release 1.1's final top that adds one `a21o_1` for each of
+the 16 counter bits an event reaches, reroutes only the 58 nets it changed,
+and leaves every other cell, wire and clock arrival as it was
+(`runs/release_1_2.rst`). Release 1.1 was first built again from an empty
+build folder, and every layout output of both levels came out with its
+checksum (`runs/release_1_1_rebuild.txt`).
 
 Release 1.0 (top route 14) had left slew (184 pins at ss), capacitance (1
 pin) and antennas (8 nets) open on the top. Routes 15 to 18 took them at
-their causes: stale placer buffers and gates over the lanes (route 15), long
-runs on met1 and overloaded drivers of the sparse clock tree (route 16),
-and routes that the global route sent around the crowded gaps, which the
-routed repair now buffers at the middle of the route, with an early register
-of the tree builder moved to its leaf (routes 17 and 18;
-`runs/top_route15.rst`, `runs/top_route16.rst`).
+their causes (`runs/top_route15.rst`, `runs/top_route16.rst`), and route 18
+is release 1.1.
 
 RTL freeze: the RTL of both levels was frozen at commit `627d215`. One change
 followed, for a fault found after freeze: the AHB bridge took `hresetn`
@@ -81,10 +91,24 @@ through a synchronizer and answered a transfer in the first two `hclk` edges
 OKAY without performing it. It now takes `hresetn` from the pin, released on
 `hclk` as AHB-Lite defines it, and holds early transfers with wait states
 (commit `ba3466b`, review rows A2 and A3). Any further RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. The counter
+restart of release 1.2 is such a change, made as an ECO on a copy of the
+sources (`eco/counter_restart.patch`), and reviewed (review rows F1 to F8).
 
 Closed:
 
+* release 1.2: the counter restart change with its bench run, which fails
+  on release 1.1's RTL (`runs/counter_restart_bench.txt`); the patch on the
+  routed top with its record, GDS comparison and equivalence proof
+  (`runs/release_1_2.rst`, `make eco`, `make signoff-eco`); sign-off of the
+  patched top with a frozen table (`signoff/dpf_top_eco.toml`); release 1.1
+  rebuilt from an empty build folder with every layout output's checksum
+  (`make -j2 layouts`, 7,826 s);
+* the top's Liberty models are characterized on the flat netlists with every
+  lane copy's own parasitics, and meet flat timing within 2 ps on all 4,113
+  port figures (release 1.1: 259 misses up to 0.27 ns on the lane chains);
+  the integration notes' pin, clock and clock-tree tables are generated from
+  the release's views (`make integration-tables`);
 * top sign-off (release 1.1): slew, capacitance and antennas closed at
   their causes, with every check of both levels passing at the release bars
   (`doc/release.rst`); the global route gives met1 40% of its tracks, far
@@ -176,9 +200,9 @@ Open:
   row (routes 5 and 6), and with a driver every 400 um on long nets (route 7);
 * the lane's insertion of 2.49 ns against the plan's 1.5 ns: three hand-built
   trees came out later than the builder's (`runs/lane_rebuild.rst`);
-* release 1.1 was built in the clone that held release 1.0's clean build,
-  whose lane stages up to the detailed route it kept; no build of release
-  1.1 from an empty folder was timed.
+* release 1.2 was built on release 1.1's rebuild from an empty build folder;
+  `make layouts` and `make signoff` of release 1.2 from an empty build folder
+  in a clean clone were not run.
 
 Known weaknesses:
 
@@ -207,11 +231,6 @@ Known weaknesses:
   of met1 each; the routed repair buffers them at the middle of their routes
   (17 on route 18), which is a repair after the fact, not a cure of the
   crowding, and the gaps were not widened;
-* the Liberty models of `make handoff` miss flat timing by up to 0.27 ns at ss
-  on the 24 scan chains that pass through a lane (259 of 4,113 port figures
-  on top route 18, `runs/top_route18_handoff_check.txt`; route 14: 245),
-  because the lane's views take an ideal clock edge at its pin; every other
-  port is within 20 ps; the merged GDS reads back with every cell resolved;
 * the global route stage pads the register groups for a cut of the common
   pad that only the routed repair makes; the padding there stopped on
   inconsistent parasitics (EST-0104) after cells were swapped or moved
@@ -231,18 +250,29 @@ Known weaknesses:
   18 no clock pin is over the slew limit;
 * the tree builder's dummy loads (`clkload`) drive nothing by design; the
   final stage fails on any other cell without a load (route 18: none);
-* the `clk_core` minimum clock-tree path of release 1.1's slow Liberty model
-  is 4.876 ns (rise); the comparison of the models' clock-tree paths with
-  flat timing in `doc/integration.rst` is route 14's and was not redone;
-* the integration notes' pin spans, clock pins and in-block arrivals are
-  route 14's; route 18 keeps route 14's pins, but its clock tree differs
-  (driver copies, pads), and those tables were not read again from its
-  hand-off views;
-* every script of `make signoff` passes on route 18 (flat timing at both
-  corners and modes, four-state reset simulation of the RTL and the netlist,
-  scan shift through all 32 chains, hold buffers, utilization, channels and
-  IR drop), each with its failing case; the flat skew of route 16 was 0.797
-  ns, 3 ps under the limit, before the early register was moved.
+* the patch's event taps, clear nets and D nets were routed again whole,
+  1,589 um more wire on 58 nets, most of it on the ten clear nets with 16
+  gates each; the new paths' hold was checked before the route with pin
+  loads only, and after it by sign-off (+0.089 ns at ff overall);
+* the fillers of the patch's windows are taken out and put back under new
+  names (1,309 and 1,308), which the GDS comparison sees as changed shapes
+  inside the patch's boxes;
+* the bench's model leaves events near a counter write to its slack, so only
+  the `counters` run checks a restart exactly, one counter at a time, with
+  saturation on DROPPED_CLUSTERS only (review row F6); the `counters` run
+  locks `hclk` to `clk_core` in a 2:3 ratio;
+* the equivalence proof is one induction step on register correspondence,
+  with scan and test mode tied off (`formal/eco_equiv.md`);
+* release 1.1's bench keeps a Verilator fault that the patch's bench fixes:
+  the last entry of a stimulus plan was never driven, with no figure
+  changed by the fix;
+* every script of `make signoff` passes on release 1.2 (flat timing at both
+  corners and modes, four-state reset simulation of the RTL and the patched
+  netlist, scan shift through all 32 chains, hold buffers, utilization,
+  channels, IR drop, the patch record, the GDS comparison and the
+  equivalence proof), each with its failing case; the four-state simulation
+  of the RTL reads release 1.1's RTL, which the patch does not touch at
+  reset.
 
 ## Build and test
 
@@ -256,20 +286,30 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j4 ci
 
-It runs the testbench, coverage and mutants on both levels, the lane through
+It runs the testbench, coverage and mutants on both levels and on the patched
+top (`signoff/dpf_top_eco.toml`, on the copy of the sources that
+`eco/counter_restart.patch` gives), the lane through
 global placement with its structural check, early sign-off of both levels, and
-the floorplan and scan check with the case that it must fail. It passed in 265 s
-on the build machine at commit `a2cae1c`, from a clean clone with an empty
-home, on seven cores while a sign-off run used the others.
+the floorplan and scan check with the case that it must fail. It passed in 413 s
+on the build machine at commit `6673019`, from a clean clone with an empty
+home, on four make jobs while a sign-off run used other cores.
 
 `make layouts` builds both levels to GDS (`make lane-gds lane-views` and
-`make top-final top-gds` alone), and `make handoff` the hand-off views. Each
+`make top-final top-gds` alone) and then the patched top of release 1.2
+(`make eco`, into `build/eco/`), and `make handoff` the hand-off views of the
+patched top. Each
 stage is redone when the content of its inputs changes, and build products go
 to `build/`. `make signoff` builds both levels, runs the sign-off command on
-each (`signoff run signoff/dpf_lane.toml`, then `signoff/dpf_top.toml`) and
-then the project's own scripts (`make signoff-scripts`), carrying on past a
-failure so that one run lists every miss. `make release` applies the release
-bars to both levels (`signoff run --release`).
+level (`signoff run signoff/dpf_lane.toml`, then `signoff/dpf_top_eco.toml`
+for the patched top; `make signoff-top-base` judges release 1.1's top) and
+then the project's own scripts on the patched top (`make signoff-scripts`,
+with `make signoff-eco`: the patch record, the GDS comparison and the
+equivalence proof), carrying on past a failure so that one run lists every
+miss. `make release` applies the release bars to both levels
+(`signoff run --release`) and writes the stage record, which
+`make stage-compare` compares with another. `make equiv-top-fault`,
+`make eco-record-fault`, `make physical-gds-compare-fault` and
+`make stage-compare-fault` show each new check failing on a bad input.
 
 ## Layout
 
@@ -279,9 +319,10 @@ bars to both levels (`signoff run --release`).
 | `tb/` | reference model, testbench and SRAM behavioural models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and Tcl stages, `lane/` and `top/` |
+| `eco/` | the change after release 1.1 as a patch, the script that applies it to the routed top, its make fragment |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | view preparation, floorplan and scan check, project sign-off scripts |
-| `formal/` | divider proof (`make formal-divider`, outside CI) |
+| `formal/` | divider proof (`make formal-divider`) and netlist equivalence (`make equiv-top`, `make eco-equiv`), outside CI |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | table of runs and records of deciding runs |
 | `tests/cases/` | inputs that the project's own checks must reject |
