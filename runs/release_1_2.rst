@@ -142,5 +142,15 @@ as well.
    ``make handoff``                                 0 of 4,113 model figures miss, worst 2 ps
    ===============================================  ===============================================
 
-Not run for this record: the fault targets of the new checks, which were run
-on the trial layouts, and a build of release 1.2 from an empty build folder.
+Each new check was seen to fail on a bad input. On release 1.2's build,
+``make equiv-top-fault`` (1,306 s) ends in FAIL at exactly the 19 listed
+points with the restart cells taken out, stops at the clock domain test with
+an event register moved to ``hclk``, and fails at ``counter_q[49]`` and
+``counter_q[0]`` with a restart gate on counter 4's clear and on the event
+ahead of its register; ``make eco-record-fault`` fails on the top's first
+routed repair (517 cells added, 8 moved, 137 clock nets rerouted).
+``make stage-compare-fault`` fails on a record with one changed checksum, and
+``make physical-gds-compare-fault`` was run on release 1.1's GDS, where a
+moved cell and an added met2 strip outside the expected regions fail it.
+
+Not run for this record: a build of release 1.2 from an empty build folder.
