@@ -319,7 +319,7 @@ half = int(round(args.cluster / 2 / dbu))
 # Beyond a small ECO's size the changes are grown by their boxes and the
 # clusters are listed by box alone, since sizing and member searches on
 # polygons that span the chip take longer than the XOR
-exact = changed.count() <= 100000
+exact = sum(region.count() for region in changes.values()) <= 100000
 if exact:
     grown = changed.sized(half).merged()
 else:
@@ -387,7 +387,7 @@ if args.regions:
     result("regions_file", not problems, f"{args.regions}: {expected.count()} boxes, unparsed lines {problems[:10]}")
     expected = expected.sized(int(round(args.margin / dbu))).merged()
     outside = changed - expected
-    reaching = grown.interacting(outside)
+    reaching = grown.interacting(outside if exact else db.Region([polygon.bbox() for polygon in outside.each()]))
     reaching_boxes = {str(polygon.bbox()) for polygon in reaching.each()}
     strays = [row for row, polygon in zip(cluster_rows, clusters) if str(polygon.bbox()) in reaching_boxes]
     result("regions", outside.is_empty(),
