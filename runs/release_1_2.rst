@@ -150,7 +150,8 @@ an event register moved to ``hclk``, and fails at ``counter_q[49]`` and
 ahead of its register; ``make eco-record-fault`` fails on the top's first
 routed repair (517 cells added, 8 moved, 137 clock nets rerouted).
 ``make stage-compare-fault`` fails on a record with one changed checksum, and
-``make physical-gds-compare-fault`` on release 1.1's GDS fails where a
-moved cell and an added met2 strip outside the expected regions fail it.
+``make physical-gds-compare-fault`` finds exactly a moved cell and an added
+met2 strip in an edited copy of release 1.1's GDS, and fails when the strip
+lies outside the expected regions.
 
 Not run for this record: a build of release 1.2 from an empty build folder.
