@@ -15,8 +15,9 @@ bars, and every one of the project's own scripts passes on the patched top.
 ==========
 
 The release is the repository at commit ``6673019`` or a later commit that
-changes only documents and run records, and the files that ``make`` builds
-from it. The table lists where each part is found.
+changes only documents and run records (and, at ``521739f``, the
+prerequisite of ``make equiv-top-fault``), and the files that ``make``
+builds from it. The table lists where each part is found.
 
 .. table:: Release contents
 
