@@ -1,5 +1,5 @@
 # ============================================================================
-# gds_picture.py  Picture of a GDS layout: metal layers, macros as outlines
+# gds_picture.py  Picture of a GDS layout: metal layers to one level of hierarchy
 # ============================================================================
 # Generator of the routed layout pictures under runs/. It reads the GDS and
 # draws the sky130 metal layers of the top cell to a hierarchy depth of
@@ -30,7 +30,6 @@ view = lay.LayoutView()
 index = view.load_layout(args.gds, False)
 view.max_hier_levels = 1
 view.set_config("grid-visible", "false")
-view.set_config("cell-box-color", "#000000")
 view.clear_layers()
 for name, layer, datatype, colour in layers:
     props = lay.LayerProperties()
