@@ -16,8 +16,9 @@ bars, and every one of the project's own scripts passes on the patched top.
 
 The release is the repository at commit ``6673019`` or a later commit that
 changes only documents and run records (and, at ``521739f``, the
-prerequisite of ``make equiv-top-fault``), and the files that ``make``
-builds from it. The table lists where each part is found.
+prerequisite of ``make equiv-top-fault``; at ``87568b2``, a KLayout setting
+that does not exist taken out of the picture script, whose picture stayed
+the same byte for byte), and the files that ``make`` builds from it. The table lists where each part is found.
 
 .. table:: Release contents
 
@@ -115,13 +116,55 @@ exactly at that count.
    make handoff     # hand-off views of the patched top and their check against flat timing
    make release     # both levels again, with the release bars, and the stage record
 
-Release 1.2 was built in the clone that had just built release 1.1 from an
-empty build folder (``make -j2 layouts``, 7,826 s at ``da649a8``). There
-``make layouts`` at ``afe0dd8`` redid no stage of either level and added the
-patch's stages in 254 s, the patch itself 224 s. The sign-off command and the
-scripts then ran as separate targets of ``make signoff``, some side by side,
-and ``make handoff`` and ``make release`` followed. A build of release 1.2
-from an empty build folder was not timed.
+Release 1.2 was first built in the clone that had just built release 1.1
+from an empty build folder (``make -j2 layouts``, 7,826 s at ``da649a8``),
+where ``make layouts`` at ``afe0dd8`` redid no stage of either level and
+added the patch's stages in 254 s, the patch itself 224 s.
+
+It was then built from an empty build folder in a clean clone of the release
+commit ``9d3d4a6``, with the four commands above one after the other
+(``runs/release_1_2_rebuild.txt``). The table gives their times on the
+build machine. A CI run of 315 s ran beside the top's global route stage; no
+other run shared the machine.
+
+.. table:: Rebuild of release 1.2 from an empty build folder
+
+   ======================  ==========================  =================================================
+   Command                 Time                        Result
+   ======================  ==========================  =================================================
+   ``make -j2 layouts``    7,551 s (2 h 6 min)         both levels to GDS and the patch
+   ``make signoff``        2,149 s (36 min)            ``SIGNOFF PASS dpf_lane`` (29 checks),
+                                                       ``SIGNOFF PASS dpf_top_eco`` (32 checks), every
+                                                       project script passes
+   ``make handoff``        347 s                       no model figure off flat timing
+   ``make release``        1,147 s (19 min)            ``SIGNOFF PASS dpf_lane`` (29 checks),
+                                                       ``SIGNOFF PASS dpf_top_eco`` (32 checks), the
+                                                       stage record of all 66 outputs
+   ======================  ==========================  =================================================
+
+Of the 66 outputs in the stage record, hand-off views included, 65 carry
+the checksum of ``runs/release_stages.txt``. The one that differs is the
+top's placement database, and every output after it is identical again.
+The two placements differ only in the orientation of two ``buf_8``
+repeaters in one chain of ``ahb_hwdata[7]``: ``wire17897`` is flipped about
+its vertical axis in this build, ``wire17898`` in release 1.1's build and
+in its rebuild. The place stage ends with ``optimize_mirroring``. In
+OpenROAD's public source of that command (read for this; the installed
+build was not read) it sorts the nets by half-perimeter and flips a cell
+that lies on the edge of a net's box when its nets get no longer. The net
+between the two repeaters and the net into the second have the same
+half-perimeter (317.153 um at the row's orientation), so the order of those
+two nets decides which repeater is flipped. That order was not the same in
+the builds, although the stage's inputs and its whole log are, and why was
+not found. A probe did not reproduce it: run on release 1.1's placement
+database with the two repeaters set back to their row's orientation,
+``optimize_mirroring`` flipped ``wire17897`` in six runs out of six at
+eight threads. The tree stage legalizes the placement again, and in its
+database both repeaters stand in their row's orientation; that database and
+every later output are identical to release 1.2's. The place stage is a
+frozen script of release 1.1 and stays as it is; the difference is listed
+as a weakness in the README. Every sign-off figure and every line of the
+project's scripts equals that of the first build of release 1.2.
 
 6 Figures
 =========

@@ -154,4 +154,9 @@ routed repair (517 cells added, 8 moved, 137 clock nets rerouted).
 met2 strip in an edited copy of release 1.1's GDS, and fails when the strip
 lies outside the expected regions.
 
-Not run for this record: a build of release 1.2 from an empty build folder.
+Release 1.2 was later built from an empty build folder in a clean clone of
+the release commit ``9d3d4a6`` with ``make -j2 layouts``, ``make signoff``,
+``make handoff`` and ``make release`` (``release_1_2_rebuild.txt``): the same
+verdicts and figures, and 65 of the 66 stage outputs with this record's
+checksums; the top's placement database differs in the orientation of two
+repeaters, which the tree stage sets again (``doc/release.rst``, section 5).

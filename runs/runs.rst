@@ -64,6 +64,7 @@ reach the stage that gives the figure.
    top route 18            top    final             +0.307      0.00      +0.080    108       0      313,987      top_route16.rst
    release 1.1 rebuild     both   final             +0.307      0.00      +0.080    108       0      313,987      release_1_1_rebuild.txt
    release 1.2 patch       top    patch, final      +0.303      0.00      +0.080    -         0      314,108      release_1_2.rst
+   release 1.2 rebuild     both   patch, final      +0.303      0.00      +0.080    108       0      314,108      release_1_2_rebuild.txt
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -130,3 +131,10 @@ clean clone at ``da649a8``; every layout output came out with route 18's
 checksum, so its figures are route 18's. The release 1.2 patch is the counter
 restart ECO on that build's final top, timed flat like route 18, with
 sign-off's cell area; it has no global route of its own.
+
+The release 1.2 rebuild is both levels and the patch built from an empty
+build folder in a clean clone of the release commit ``9d3d4a6``. Every
+output but the top's placement database came out with release 1.2's
+checksum, and that database differs only in the orientation of two
+repeaters, which the tree stage sets again; its figures are the patch's
+(``release_1_2_rebuild.txt``, ``doc/release.rst``, section 5).

@@ -24,8 +24,11 @@ counter restart patch of 16 cells, built by `make layouts` at `afe0dd8` on a
 build of release 1.1 from an empty build folder, judged by the sign-off
 command and the project's scripts at `afe0dd8` and `908f7f6` (recording its
 figures), `make handoff` at `afe0dd8` and `make release` at `6673019`
-(`runs/release_1_2.rst`). Release 1.1's figure is given where the patch
-moved it, and an earlier route's where it did better.
+(`runs/release_1_2.rst`), and built again from an empty build folder in a
+clean clone of the release commit `9d3d4a6` by `make layouts`,
+`make signoff`, `make handoff` and `make release` with the same figures and
+verdicts (`runs/release_1_2_rebuild.txt`). Release 1.1's figure is given
+where the patch moved it, and an earlier route's where it did better.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,7 +81,13 @@ the 16 counter bits an event reaches, reroutes only the 58 nets it changed,
 and leaves every other cell, wire and clock arrival as it was
 (`runs/release_1_2.rst`). Release 1.1 was first built again from an empty
 build folder, and every layout output of both levels came out with its
-checksum (`runs/release_1_1_rebuild.txt`).
+checksum (`runs/release_1_1_rebuild.txt`). Release 1.2 was then built from
+an empty build folder in a clean clone of its release commit `9d3d4a6`:
+`make -j2 layouts` 7,551 s, `make signoff` 2,149 s, `make handoff` 347 s
+and `make release` 1,147 s, with both levels signed off and 65 of the 66
+stage outputs carrying release 1.2's checksums; the top's placement database
+differs in the orientation of two repeaters, which the tree stage sets
+again, so every later output is identical (`doc/release.rst`, section 5).
 
 Release 1.0 (top route 14) had left slew (184 pins at ss), capacitance (1
 pin) and antennas (8 nets) open on the top. Routes 15 to 18 took them at
@@ -103,7 +112,10 @@ Closed:
   (`runs/release_1_2.rst`, `make eco`, `make signoff-eco`); sign-off of the
   patched top with a frozen table (`signoff/dpf_top_eco.toml`); release 1.1
   rebuilt from an empty build folder with every layout output's checksum
-  (`make -j2 layouts`, 7,826 s);
+  (`make -j2 layouts`, 7,826 s); release 1.2 rebuilt from an empty build
+  folder in a clean clone of `9d3d4a6` by `make layouts`, `make signoff`,
+  `make handoff` and `make release`, signed off at both levels with the
+  same figures (`runs/release_1_2_rebuild.txt`);
 * the top's Liberty models are characterized on the flat netlists with every
   lane copy's own parasitics, and meet flat timing within 2 ps on all 4,113
   port figures (release 1.1: 259 misses up to 0.27 ns on the lane chains);
@@ -200,9 +212,6 @@ Open:
   row (routes 5 and 6), and with a driver every 400 um on long nets (route 7);
 * the lane's insertion of 2.49 ns against the plan's 1.5 ns: three hand-built
   trees came out later than the builder's (`runs/lane_rebuild.rst`);
-* release 1.2 was built on release 1.1's rebuild from an empty build folder;
-  `make layouts` and `make signoff` of release 1.2 from an empty build folder
-  in a clean clone were not run.
 
 Known weaknesses:
 
@@ -248,6 +257,12 @@ Known weaknesses:
 * far loads of a sparse-tree net are split by quadrant around the driver,
   so loads on either side of a macro in one quadrant share a copy; on route
   18 no clock pin is over the slew limit;
+* the top's place stage does not repeat exactly: its `optimize_mirroring`
+  flips one of two repeaters on `ahb_hwdata[7]` whose nets have the same
+  length, and which one differed between builds with the same inputs and
+  the same log; the tree stage sets both to their row's orientation again,
+  so no later output differs, but a stage record can show the placement
+  database as changed (`doc/release.rst`, section 5);
 * the tree builder's dummy loads (`clkload`) drive nothing by design; the
   final stage fails on any other cell without a load (route 18: none);
 * the patch's event taps, clear nets and D nets were routed again whole,
@@ -290,9 +305,9 @@ It runs the testbench, coverage and mutants on both levels and on the patched
 top (`signoff/dpf_top_eco.toml`, on the copy of the sources that
 `eco/counter_restart.patch` gives), the lane through
 global placement with its structural check, early sign-off of both levels, and
-the floorplan and scan check with the case that it must fail. It passed in 413 s
-on the build machine at commit `6673019`, from a clean clone with an empty
-home, on four make jobs while a sign-off run used other cores.
+the floorplan and scan check with the case that it must fail. It passed in 315 s
+on the build machine at commit `87568b2`, from a clean clone with an empty
+home, on four make jobs while a layout build used other cores.
 
 `make layouts` builds both levels to GDS (`make lane-gds lane-views` and
 `make top-final top-gds` alone) and then the patched top of release 1.2
