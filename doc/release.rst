@@ -159,9 +159,12 @@ the builds, although the stage's inputs and its whole log are, and why was
 not found. A probe did not reproduce it: run on release 1.1's placement
 database with the two repeaters set back to their row's orientation,
 ``optimize_mirroring`` flipped ``wire17897`` in six runs out of six at
-eight threads. The tree stage legalizes the placement again, and in its
-database both repeaters stand in their row's orientation; that database and
-every later output are identical to release 1.2's. The place stage is a
+eight threads. The tree stage legalizes the placement again, and its
+database holds no mirrored cell at all: of the top's core cells, 6,862 stand
+mirrored in the placement database (``MY`` or ``R180``) and none in the tree
+stage's, read by OpenROAD on this build. So the place stage's mirroring
+reaches no later output, and the tree stage's database and every output
+after it are identical to release 1.2's. The place stage is a
 frozen script of release 1.1 and stays as it is; the difference is listed
 as a weakness in the README. Every sign-off figure and every line of the
 project's scripts equals that of the first build of release 1.2.

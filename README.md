@@ -260,9 +260,11 @@ Known weaknesses:
 * the top's place stage does not repeat exactly: its `optimize_mirroring`
   flips one of two repeaters on `ahb_hwdata[7]` whose nets have the same
   length, and which one differed between builds with the same inputs and
-  the same log; the tree stage sets both to their row's orientation again,
-  so no later output differs, but a stage record can show the placement
-  database as changed (`doc/release.rst`, section 5);
+  the same log; the tree stage's legalization sets every cell to its row's
+  orientation again (6,862 mirrored cells before, none after), so no later
+  output differs and the place stage's mirroring has no effect, but a stage
+  record can show the placement database as changed (`doc/release.rst`,
+  section 5);
 * the tree builder's dummy loads (`clkload`) drive nothing by design; the
   final stage fails on any other cell without a load (route 18: none);
 * the patch's event taps, clear nets and D nets were routed again whole,
