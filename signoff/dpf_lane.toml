@@ -29,28 +29,32 @@ load_ff   = 20
 
 [[timing.port]]
 name     = "in_*"
-input_ns = [0.0, 7.0]
-
-[[timing.port]]
-name     = "vtx_*"
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "cfg_*"
 input_ns = [0.0, 6.5]
 
 [[timing.port]]
+name     = "cal_*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name     = "vtx_*"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name     = "cfg_*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
 name      = "out_*"
-output_ns = [0.0, 9.5]
+output_ns = [0.0, 10.5]
 
 [[timing.port]]
 name     = "rst_core_n"
-input_ns = [0.0, 7.5]
+input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name      = "scan_*"
 input_ns  = [0.0, 9.0]
-output_ns = [0.0, 9.0]
+output_ns = [0.0, 8.5]
 
 [[timing.port]]
 name     = "test_mode"

@@ -78,7 +78,10 @@ foreach inst [$block getInsts] {
 puts "CLOCK $split clock leaves split"
 global_connect
 
-repair_design
+# A margin of 10% on the slew limit: the detailed route after the repair
+# lengthens some nets, and lane 1.3 build 2 left five pins at 0.753 ns
+# against 0.75 at sign-off with none.
+repair_design -slew_margin 10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set changed 0
@@ -112,7 +115,7 @@ puts "ANTENNA $round repair rounds"
 # it changes are routed again.
 set before [net_pins]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set changed 0
@@ -130,6 +133,19 @@ if {$changed > 0} {
 } else {
   global_route -end_incremental
 }
+
+# That route moves the wires of every net whose pins moved, and lane 1.3
+# build 2 came out of it with three input nets (vtx_data to their hold
+# buffers, met3, ratios 450 to 502 against 400) that no later check saw.
+# The rounds repeat on what it left.
+set round 0
+while {[check_antennas -report_file $lane_dir/reports/final.antenna.last$round.rpt] && $round < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  detailed_route -output_drc $lane_dir/reports/final.drc.last$round.rpt -verbose 1
+  incr round
+}
+puts "ANTENNA $round repair rounds after the last repair"
+puts "ANTENNA [check_antennas -report_file $lane_dir/reports/final.antenna.rpt] nets left by the flow's count"
 
 # ----------------------------------------------------------------------------
 # Fill
