@@ -77,7 +77,10 @@ endef
 # $(call timing_inputs,FILES) fails on the first file that is missing or empty
 timing_inputs = for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 
-.PHONY: signoff-timing timing-lane signoff-timing-fault
+.PHONY: signoff-timing timing-lane signoff-timing-fault signoff-timing-budget-fault
+
+# The lane's port budgets, which each group's flat outside share must keep
+TIMING_BUDGETS    := constraints/dpf_lane.common.sdc
 
 # ----------------------------------------------------------------------------
 # Flat top
@@ -99,7 +102,9 @@ endif
 	{ printf "%-5s %-5s %-5s %-10s %8s %8s %8s %8s %8s  %s\n" mode corner check group slack arrival required "lane clk" outside "lane pin"; \
 	  cat $(foreach corner,slow fast,$(foreach mode,func shift,$(TIMING)/$(TIMING_RUN).$(mode).$(corner)/lane_ports.rows)); \
 	} > $(TIMING_PORTS) || status=1; \
-	cat $(TIMING_PORTS); exit $$status
+	cat $(TIMING_PORTS); \
+	$(PYTHON) scripts/timing/budgets.py --sdc $(TIMING_BUDGETS) $(TIMING_PORTS) | tee $(TIMING_PORTS:.txt=.budgets.txt) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Lane alone
@@ -140,3 +145,19 @@ signoff-timing-fault:
 	else \
 	  echo "the clock report passed a lane with a clock buffer removed"; exit 1; \
 	fi
+
+# Route 18's lane boundary table must pass against the budgets of main and
+# fail against release 1.2's, whose out_ budget (9.5 ns) it exceeds by 0.253 ns
+TIMING_BUDGET_TABLE := runs/top_route18_lane_ports.txt
+signoff-timing-budget-fault:
+	@mkdir -p $(TIMING)/fault
+	@$(PYTHON) scripts/timing/budgets.py --sdc $(TIMING_BUDGETS) $(TIMING_BUDGET_TABLE) > $(TIMING)/fault/budgets_main.log \
+	  || { cat $(TIMING)/fault/budgets_main.log; echo "route 18 fails the budgets of main"; exit 1; }
+	@if $(PYTHON) scripts/timing/budgets.py --sdc tests/cases/lane_budgets_release_1_2.sdc $(TIMING_BUDGET_TABLE) \
+	  > $(TIMING)/fault/budgets_release_1_2.log; then \
+	  echo "the budget check passed out_ at 9.753 ns against 9.5"; exit 1; \
+	fi
+	@grep "^FAIL" $(TIMING)/fault/budgets_release_1_2.log
+	@grep -q "^FAIL    func slow setup out_: outside share 9.753 ns against a budget of 9.50 ns" $(TIMING)/fault/budgets_release_1_2.log \
+	  || { echo "the budget check failed, but not on out_"; exit 1; }
+	@echo "the budget check fails on route 18 against release 1.2's out_ budget, as it must"
