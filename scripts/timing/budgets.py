@@ -2,24 +2,15 @@
 # ============================================================================
 # budgets.py  Flat outside shares of the lane's port groups against its budgets
 # ============================================================================
-"""Read the lane boundary table of make signoff-timing and the lane's port
-budgets from its SDC, and fail where a group's flat outside share exceeds
-the group's budget: above the -max budget at setup, below the -min budget at
-hold. A group's budget is the tightest of the budgets of its ports.
-
-Every group must have a row in each mode at setup and at hold. An untimed row
-fails, except for the pins that the top leaves untimed by design (UNTIMED).
-A line of the table or of the SDC's delay commands that does not parse fails.
-
-usage: budgets.py --sdc constraints/dpf_lane.common.sdc build/timing/lane_ports.txt
-"""
+"""Flat outside shares of the lane's port groups against its budgets."""
 
 import argparse
 import fnmatch
 import re
 import sys
 
-# Port groups of scripts/timing/flat.tcl, each with a port of every pattern
+# Port groups of scripts/timing/flat.tcl, each with a port of every pattern.
+# A group's budget is the tightest of its ports' budgets.
 GROUPS = {
     "in_":        ["in_valid", "in_data[0]"],
     "cal_":       ["cal_data[0]"],
@@ -33,7 +24,8 @@ GROUPS = {
 }
 OUTPUTS = {"out_", "scan_out"}
 
-# Rows that may read untimed, by (group, mode, check), with the reason
+# Rows that may read untimed, by (group, mode, check), with the reason. Any
+# other untimed row, missing row or unparsed line fails.
 UNTIMED = {
     ("test_mode", "func", "setup"):  "held by case analysis in both modes",
     ("test_mode", "func", "hold"):   "held by case analysis in both modes",
@@ -87,7 +79,7 @@ def group_budget(budgets, group, side):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("table")
     args = parser.parse_args()
