@@ -30,23 +30,26 @@ set_global_routing_layer_adjustment met4 0.05
 # Sign-off read three vtx_data nets of lane 1.3 build 2 (pin to hold buffer,
 # met3) at antenna ratios of 450 to 502 against 400, which the flow's own
 # check had passed with a 30% margin; the flow's count and sign-off's differ
-# on nets that start at a pin of the block. A diode beside each input pin
-# protects every such net, whichever count is right. The clock pin is left to
-# the tree.
+# on nets that start at a pin of the block. A diode on each input net
+# protects every such net, whichever count is right. It stands beside the
+# net's first load, since at the pins the diodes overflowed the north edge's
+# vertex pin rows (63 overflow on build 3's first try). The clock pin is left
+# to the tree.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set core  [$block getCoreArea]
 set pin_diodes 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk_core"} continue
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] eq "clk_core"} continue
-  set box  [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
+  }
+  if {$load eq ""} continue
   set inst [odb::dbInst_create $block $diode "pin_diode_[incr pin_diodes]"]
   [$inst findITerm DIODE] connect $net
-  $inst setLocation $x $y
+  $inst setLocation {*}[$load getLocation]
   $inst setPlacementStatus PLACED
 }
 puts "DIODE $pin_diodes input pin diodes"
