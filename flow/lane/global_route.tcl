@@ -16,12 +16,14 @@ load_lane cts
 # at 0.45 the guides put 47,500 units of demand there, and the detailed router
 # was still at 10,700 met1 shorts and spacing faults after three passes. The
 # vertical layers keep most of their capacity, because the 385 vertex pins
-# fill every other met2 track of the north edge's east half, and 0.45 on met2
-# with 0.15 on met4 left an overflow of 300 there.
+# fill every other met2 track of the north edge's east half. At 0.25 on met2
+# and 0.05 on met4, lane build 3 overflowed by one track in 52 tiles of that
+# band (y above 600 um, x 400 to 676 um), all vertical, between the vertex
+# pins and the vertex registers below them.
 set_global_routing_layer_adjustment met1 0.70
-set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met4 0.00
 
 # ----------------------------------------------------------------------------
 # Input pin diodes
