@@ -141,10 +141,13 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells inside ``dpf_clock_gate``,
 with the test enable on ``scan_en``, so that scan shift clocks every register
 and SRAM port. A gate's enable is high in the cycle before the edge that it
 passes. Registers behind a gate keep their asynchronous reset, and no
-register with a synchronous reset is gated. An SRAM port gate takes the
-port's select register, so it passes exactly the edges at which the macro
-samples an active select, and a stopped port clock rests low. The table
-lists the gates.
+register with a synchronous reset is gated. The SRAM macros register
+their selects on the port's own clock and hold the wordline of a selected
+port open while that clock is low. An SRAM port gate therefore passes the
+edges at which the macro samples an active select, the edge after the last
+of them, at which it samples the deselect, and every edge of a core reset.
+A stopped port clock rests low with the port deselected. The table lists
+the gates.
 
 .. table:: Clock gates
 
@@ -156,10 +159,10 @@ lists the gates.
    dpf_lane u_result_gate                   core   ``valid[18]``                               lane result register (stage 19)
    dpf_lane u_vertex_gate                   core   ``vtx_load``                                vertex and shadow registers (414)
    dpf_rx u_data_gate (x4)                  core   cluster valid and stream enabled            cluster input register (96)
-   dpf_cal_sram u_port0_gate (x4)           core   port 0 select                               macro ``clk0``
+   dpf_cal_sram u_port0_gate (x4)           core   port 0 select, or in the cycle before       macro ``clk0``
    dpf_cal_sram u_capture0_gate, 1 (x4)     core   read on port 0, 1 in the cycle before       read capture registers (32 each)
-   dpf_ring_sram u_write_gate (x2)          core   write select                                macro ``clk0``
-   dpf_ring_sram u_read_gate (x2)           core   read select                                 macro ``clk1``
+   dpf_ring_sram u_write_gate (x2)          core   write select, or in the cycle before        macro ``clk0``
+   dpf_ring_sram u_read_gate (x2)           core   read select, or in the cycle before         macro ``clk1``
    dpf_ring_sram u_capture_gate (x2)        core   read in the cycle before                    read capture register (32)
    dpf_vertex_ring u_beat_gate              core   ``vtx_valid``                               beat input register (70)
    dpf_vertex_ring u_write_gate             core   beat written                                SRAM write registers (72)

@@ -24,3 +24,46 @@ check-floorplan-fault: $(CHECK_FAULT_DB)
 	fi
 	@grep -q "CHECK pin_sides *FAIL" build/check/bad_pin_check.txt
 	@echo "check_floorplan fails on the moved pin, as it must"
+
+# ----------------------------------------------------------------------------
+# Gated SRAM ports
+# ----------------------------------------------------------------------------
+
+# Every gated SRAM port takes the edge after its last access. The wrappers'
+# assertions must pass on the RTL and fail on copies whose gates pass only
+# the access edges.
+TRAIL          := build/check/sram_trail
+TRAIL_SOURCES   = tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+TRAIL_VERILATOR = verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+                  --top-module sram_port_trail_tb tests/cases/sram_port_trail_tb.sv
+
+.PHONY: sram-trail sram-trail-fault
+sram-trail:
+	@mkdir -p $(TRAIL)/rtl
+	@$(TRAIL_VERILATOR) $(TRAIL_SOURCES) rtl/dpf_clock_gate.sv rtl/top/dpf_ring_sram.sv rtl/top/dpf_cal_sram.sv \
+	  -Mdir $(TRAIL)/rtl > $(TRAIL)/rtl.build.log 2>&1 || { tail -5 $(TRAIL)/rtl.build.log; exit 1; }
+	@$(TRAIL)/rtl/Vsram_port_trail_tb > $(TRAIL)/rtl.log 2>&1 || { tail -5 $(TRAIL)/rtl.log; exit 1; }
+	@grep -q "^SRAM PORT TRAIL PASS" $(TRAIL)/rtl.log || { tail -5 $(TRAIL)/rtl.log; exit 1; }
+	@echo "gated SRAM ports take the edge after each access"
+
+# $(call trail_fault,NAME,RING,CAL) builds the bench on one pair of wrappers
+# and fails unless an assertion of the named wrapper stops it
+define trail_fault
+	@$(TRAIL_VERILATOR) $(TRAIL_SOURCES) rtl/dpf_clock_gate.sv $(2) $(3) -Mdir $(TRAIL)/$(1) \
+	  > $(TRAIL)/$(1).build.log 2>&1 || { tail -5 $(TRAIL)/$(1).build.log; exit 1; }
+	@if $(TRAIL)/$(1)/Vsram_port_trail_tb > $(TRAIL)/$(1).log 2>&1; then \
+	  echo "the trail check passed $(1), whose gates stop on a selected port"; exit 1; \
+	fi
+	@grep -m1 "Assertion failed in sram_port_trail_tb.u_$(1)" $(TRAIL)/$(1).log \
+	  || { tail -5 $(TRAIL)/$(1).log; exit 1; }
+endef
+
+sram-trail-fault: sram-trail
+	@mkdir -p $(TRAIL)/fault
+	@sed -e 's/~write_n | write_trail_q/~write_n/' -e 's/~read_n | read_trail_q/~read_n/' rtl/top/dpf_ring_sram.sv > $(TRAIL)/fault/dpf_ring_sram.sv
+	@sed -e 's/~port0_n | port0_trail_q/~port0_n/' rtl/top/dpf_cal_sram.sv > $(TRAIL)/fault/dpf_cal_sram.sv
+	@! cmp -s $(TRAIL)/fault/dpf_ring_sram.sv rtl/top/dpf_ring_sram.sv && ! cmp -s $(TRAIL)/fault/dpf_cal_sram.sv rtl/top/dpf_cal_sram.sv \
+	  || { echo "the fault copies equal the RTL"; exit 1; }
+	$(call trail_fault,ring,$(TRAIL)/fault/dpf_ring_sram.sv,rtl/top/dpf_cal_sram.sv)
+	$(call trail_fault,cal,rtl/top/dpf_ring_sram.sv,$(TRAIL)/fault/dpf_cal_sram.sv)
+	@echo "the trail check fails on gates that pass only the access edges, as it must"

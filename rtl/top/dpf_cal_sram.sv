@@ -21,6 +21,8 @@ module dpf_cal_sram (
 );
 
   logic        port0_clk;
+  logic        port0_trail_q;
+  logic        port0_enable;
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
   logic        read0_q;
@@ -34,12 +36,24 @@ module dpf_cal_sram (
   // Macro
   // ==========================================================================
 
-  // Port 0 is clocked only in the cycles that access it. Its select comes
-  // from a register, so the gate passes exactly the edge that samples it.
-  // Port 1 reads in nearly every cycle of traffic and keeps the free clock.
+  // Port 0 is clocked in the cycles that access it and in the cycle after,
+  // and in every cycle of a reset. The macro registers its select on its own
+  // clock and keeps the wordline of a selected port open while that clock is
+  // low, so the port must sample a deselect before its clock stops. Port 1
+  // reads in nearly every cycle of traffic and keeps the free clock.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port0_trail_q <= 1'b1;
+    end else begin
+      port0_trail_q <= ~port0_n;
+    end
+  end
+
+  assign port0_enable = ~port0_n | port0_trail_q;
+
   dpf_clock_gate u_port0_gate (
     .clk       (clk_core),
-    .enable    (~port0_n),
+    .enable    (port0_enable),
     .scan_en   (scan_en),
     .gated_clk (port0_clk)
   );
@@ -64,6 +78,20 @@ module dpf_cal_sram (
       assert (!(!port0_n && !port0_write_n && !port1_n && (port0_addr == port1_addr)));
     end
   end
+
+`ifndef SYNTHESIS
+  // Select register of the macro's port 0, on its gated clock. No edge may be
+  // skipped while it holds a select.
+  logic port0_selected_q;
+
+  always_ff @(posedge port0_clk) port0_selected_q <= ~port0_n;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && !scan_en) begin
+      assert (port0_selected_q !== 1'b1 || port0_enable);
+    end
+  end
+`endif
 
   // ==========================================================================
   // Read capture

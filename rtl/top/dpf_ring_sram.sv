@@ -20,6 +20,10 @@ module dpf_ring_sram (
 
   logic        write_clk;
   logic        read_clk;
+  logic        write_trail_q;
+  logic        read_trail_q;
+  logic        write_enable;
+  logic        read_enable;
   logic [31:0] port0_unused_data;
   logic [31:0] macro_dout1;
   logic        read_q;
@@ -30,18 +34,33 @@ module dpf_ring_sram (
   // Macro
   // ==========================================================================
 
-  // Each port is clocked only in the cycles that access it. The selects come
-  // from registers, so each gate passes exactly the edge that samples its select.
+  // Each port is clocked in the cycles that access it and in the cycle after,
+  // and in every cycle of a reset. The macro registers its select on its own
+  // clock and keeps the wordline of a selected port open while that clock is
+  // low, so a port must sample a deselect before its clock stops.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_trail_q <= 1'b1;
+      read_trail_q  <= 1'b1;
+    end else begin
+      write_trail_q <= ~write_n;
+      read_trail_q  <= ~read_n;
+    end
+  end
+
+  assign write_enable = ~write_n | write_trail_q;
+  assign read_enable  = ~read_n | read_trail_q;
+
   dpf_clock_gate u_write_gate (
     .clk       (clk_core),
-    .enable    (~write_n),
+    .enable    (write_enable),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   dpf_clock_gate u_read_gate (
     .clk       (clk_core),
-    .enable    (~read_n),
+    .enable    (read_enable),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -66,6 +85,23 @@ module dpf_ring_sram (
       assert (!(!write_n && !read_n && (write_addr == read_addr)));
     end
   end
+
+`ifndef SYNTHESIS
+  // Select registers of the macro's ports, on their gated clocks. No edge
+  // may be skipped while one of them holds a select.
+  logic write_selected_q;
+  logic read_selected_q;
+
+  always_ff @(posedge write_clk) write_selected_q <= ~write_n;
+  always_ff @(posedge read_clk)  read_selected_q  <= ~read_n;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && !scan_en) begin
+      assert (write_selected_q !== 1'b1 || write_enable);
+      assert (read_selected_q !== 1'b1 || read_enable);
+    end
+  end
+`endif
 
   // ==========================================================================
   // Read capture
