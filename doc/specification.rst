@@ -1021,10 +1021,18 @@ The three largest consumers and the plan for each are:
 2. The calibration SRAMs with their wrappers (17.8 mW). The Liberty charges
    a macro's clock pin on every edge, selected or not, and port 0 is never
    selected in traffic. Port 0 of each calibration SRAM and both ports of
-   each ring SRAM are clocked only in the cycles that access them
-   (section 2.3).
+   each ring SRAM are clocked only in the cycles that access them and the
+   cycle after (section 2.3).
 3. The top-level repeaters (11.8 mW), 8.1 mW of them on the cluster inputs
    from the pins to the receivers, which toggle in 46% of the cycles. The
    pins and the receivers stay where the footprint puts them, so these are
    left as they are. The top's clock tree (11.2 mW) loses the leaves of the
    registers that the new gates stop (section 2.3).
+
+Every SRAM figure, and every saving taken from one, is an estimate. The kit
+gives the macros a typical corner only, and its Liberty gives a clock edge
+the same energy whether the port is selected or not. In the macro a
+deselected edge clocks only the port's input registers and clock drivers,
+so the saving from gating the SRAM ports is smaller in silicon than the
+Liberty figure. The power simulation gives logic no delay, so glitch power
+is counted in no figure.
