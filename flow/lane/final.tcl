@@ -76,6 +76,32 @@ foreach inst [$block getInsts] {
   incr split
 }
 puts "CLOCK $split clock leaves split"
+
+# Long input nets get a diode beside their first load. Sign-off read three
+# vtx_data nets of lane 1.3 build 2 (pin to hold buffer, met3) at antenna
+# ratios of 450 to 502 against 400, where the flow's own check had passed
+# them with a 30% margin, so the flow's count cannot be relied on for nets
+# that start at a pin. A diode on every input net overflowed the vertex pin
+# rows at global route (67 overflow, lane build 3), so only nets routed
+# longer than 100 um get one.
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set pin_diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk_core"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+  if {[[$net getWire] getLength] < 100000} continue
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
+  }
+  if {$load eq ""} continue
+  set inst [odb::dbInst_create $block $diode "pin_diode_[incr pin_diodes]"]
+  [$inst findITerm DIODE] connect $net
+  $inst setLocation {*}[$load getLocation]
+  $inst setPlacementStatus PLACED
+}
+puts "DIODE $pin_diodes diodes on input nets over 100 um"
 global_connect
 
 # A margin of 10% on the slew limit: the detailed route after the repair

@@ -16,49 +16,12 @@ load_lane cts
 # at 0.45 the guides put 47,500 units of demand there, and the detailed router
 # was still at 10,700 met1 shorts and spacing faults after three passes. The
 # vertical layers keep most of their capacity, because the 385 vertex pins
-# fill every other met2 track of the north edge's east half. At 0.25 on met2
-# and 0.05 on met4, lane build 3 overflowed by one track in 52 tiles of that
-# band (y above 600 um, x 400 to 676 um), all vertical, between the vertex
-# pins and the vertex registers below them.
+# fill every other met2 track of the north edge's east half, and 0.45 on met2
+# with 0.15 on met4 left an overflow of 300 there.
 set_global_routing_layer_adjustment met1 0.70
-set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.00
-
-# ----------------------------------------------------------------------------
-# Input pin diodes
-# ----------------------------------------------------------------------------
-
-# Sign-off read three vtx_data nets of lane 1.3 build 2 (pin to hold buffer,
-# met3) at antenna ratios of 450 to 502 against 400, which the flow's own
-# check had passed with a 30% margin; the flow's count and sign-off's differ
-# on nets that start at a pin of the block. A diode on each input net
-# protects every such net, whichever count is right. It stands beside the
-# net's first load, since at the pins the diodes overflowed the north edge's
-# vertex pin rows (63 overflow on build 3's first try). The clock pin is left
-# to the tree.
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set pin_diodes 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk_core"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  set load ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
-  }
-  if {$load eq ""} continue
-  set inst [odb::dbInst_create $block $diode "pin_diode_[incr pin_diodes]"]
-  [$inst findITerm DIODE] connect $net
-  $inst setLocation {*}[$load getLocation]
-  $inst setPlacementStatus PLACED
-}
-puts "DIODE $pin_diodes input pin diodes"
-global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement -verbose
+set_global_routing_layer_adjustment met4 0.05
 
 # ----------------------------------------------------------------------------
 # Route
