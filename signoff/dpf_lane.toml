@@ -19,21 +19,19 @@ sdc  = ["constraints/dpf_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/dpf_lane.shift.sdc"]
 
-# Port budgets, rebudgeted from flat timing of the routed top (constraints/dpf_lane.common.sdc)
+# Port budgets from flat timing of the routed top (constraints/dpf_lane.common.sdc).
+# The first entry holds the smallest budgets (cal_ in, scan_out out), which
+# the named entries raise.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 9.0]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 8.5]
 driver    = "sky130_fd_sc_hd__buf_2"
 load_ff   = 20
 
 [[timing.port]]
 name     = "in_*"
 input_ns = [0.0, 6.5]
-
-[[timing.port]]
-name     = "cal_*"
-input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name     = "vtx_*"
@@ -54,7 +52,6 @@ input_ns = [0.0, 8.0]
 [[timing.port]]
 name      = "scan_*"
 input_ns  = [0.0, 9.0]
-output_ns = [0.0, 8.5]
 
 [[timing.port]]
 name     = "test_mode"
