@@ -82,26 +82,32 @@ puts "CLOCK $split clock leaves split"
 # ratios of 450 to 502 against 400, where the flow's own check had passed
 # them with a 30% margin, so the flow's count cannot be relied on for nets
 # that start at a pin. A diode on every input net overflowed the vertex pin
-# rows at global route (67 overflow, lane build 3), so only nets routed
-# longer than 100 um get one.
+# rows at global route (67 overflow, lane build 3), so only nets whose pins
+# span more than 60 um get one (vtx_data[279] spans 113 um).
 set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set pin_diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk_core"} continue
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-  if {[[$net getWire] getLength] < 100000} continue
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set box [$bterm getBBox]
+  set xs [list [$box xMin]]
+  set ys [list [$box yMin]]
   set load ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {$load eq "" && [$iterm isInputSignal]} { set load [$iterm getInst] }
   }
-  if {$load eq ""} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$load eq "" || $span <= 60000} continue
   set inst [odb::dbInst_create $block $diode "pin_diode_[incr pin_diodes]"]
   [$inst findITerm DIODE] connect $net
   $inst setLocation {*}[$load getLocation]
   $inst setPlacementStatus PLACED
 }
-puts "DIODE $pin_diodes diodes on input nets over 100 um"
+puts "DIODE $pin_diodes diodes on input nets spanning over 60 um"
 global_connect
 
 # A margin of 10% on the slew limit: the detailed route after the repair
