@@ -102,32 +102,55 @@ footprint and every other target held. Its state at this commit:
   release 1.2, 30.27 mW now; `runs/lane_clock_gates.rst`,
   `runs/lane_mapping_by_block.rst`);
 * the lane built with these changes (lane 1.3 build 2, in a clone of
-  `ffe9254`) gives 31.668 mW by sign-off (the project's report 31.675),
+  `ffe9254`) gave 31.668 mW by sign-off (the project's report 31.675),
   which meets the lane's 33.0 mW, with +1.011 ns setup, +0.050 ns hold and
-  2.305 ns mean insertion at ss; sign-off passes 26 checks and fails
+  2.305 ns mean insertion at ss; sign-off passed 26 checks and failed
   `antenna` (three `vtx_data` input nets, ratios 450 to 502 against 400),
-  `electrical` (five pins at 0.753 ns against 0.75) and `record` (to be
-  renewed), so the lane is not signed off (`runs/lane_mapping_by_block.rst`,
-  section 3);
+  `electrical` (five pins at 0.753 ns against 0.75) and `record`
+  (`runs/lane_mapping_by_block.rst`, section 3);
+* the lane's port budgets now follow the latest flat timing whichever way
+  it moves (top route 18: `out_` 9.5 to 10.5 ns, `rst_core_n` 7.5 to 8.0,
+  `scan_out` 9.0 to 8.5, the other inputs looser), in the SDC and the
+  sign-off configuration alike, and `make signoff-timing` fails where a
+  group's flat outside share exceeds its budget; `make
+  signoff-timing-budget-fault` shows it failing on route 18 against
+  release 1.2's 9.5 ns (`runs/lane_rebudget.rst`);
+* lane 1.3 build 3, the lane of main, is built to those budgets, with a
+  diode beside the first load of each input net whose pins span over 60 um,
+  a 10% slew margin in the routed repair and antenna rounds after its last
+  repair; it routes without a violation at +0.010 ns setup and +0.064 ns
+  hold by the flow after the routed repair (`runs/release_1_3_lane.rst`);
+  its final stage and sign-off had not ended at this commit;
+* a review of the clock gates and power figures (review rows G1 to G3 in
+  `doc/design_review.rst`) found that an SRAM port gate enabled by the
+  port's select alone stopped the macro's clock with its select register
+  set, which holds a wordline open; each port gate now also passes the edge
+  after the last access and every edge of a core reset, with assertions on
+  the macros' select registers (`make sram-trail`, and `make
+  sram-trail-fault` failing on the old gates); SRAM power figures are
+  marked as estimates on the kit's select-blind, typical-only Liberty, and
+  glitch power is counted in no figure;
 * the top built on release 1.3's RTL with release 1.2's lane views (a trial,
-  `runs/release_1_3_top_trial.rst`) closes at +0.302 ns setup and +0.100 ns
-  hold by the flow's own timing and routes without a violation, and its own
-  cells and SRAMs take 43.63 mW on the workload against 57.39 in release
-  1.2; on sign-off's count the engine then meets 197.4 mW with lanes of up
-  to about 33.4 mW each;
+  `runs/release_1_3_top_trial.rst`, before the SRAM gate change) closes at
+  +0.302 ns setup and +0.100 ns hold by the flow's own timing and routes
+  without a violation, and its own cells and SRAMs take 43.63 mW on the
+  workload against 57.39 in release 1.2 (SRAM figures are Liberty
+  estimates); on sign-off's count the engine then meets 197.4 mW with lanes
+  of up to about 33.4 mW each;
 * the lane floorplan holds release 1.2's outline, and `make handoff`
   compares both levels' hand-off LEFs with release 1.2's outline and pins
   (`make handoff-footprint`, with its failing case);
 * the top's place stage no longer runs `optimize_mirroring`.
 
-Open for release 1.3: a routed ECO stage for the lane's three antenna nets
-and five slew pins, and then the lane's sign-off, the top's build on the
-new lane and its sign-off (the engine's target is open until then), flat timing, scan and four-state
-checks of the new netlists, the hand-off views, the review of the power
-changes, the release notes, the stage record of two builds from empty build
-folders, and the clean rebuild of the release commit. Until the top is
-built, `make signoff`, `make handoff` and `make release` have not been run
-on release 1.3.
+`signoff/pending` lists every check that main fails, with its figure and
+the build that gave it. Open for release 1.3: lane build 3's sign-off, the
+top's build on it and its sign-off (the engine's power target is open until
+then), flat timing of that top against the corrected lane budgets, scan and
+four-state checks of the new netlists, the hand-off views, the release
+notes, the stage record of two builds from empty build folders, and the
+clean rebuild of the release commit. Until the top is built,
+`make signoff`, `make handoff` and `make release` have not been run on
+release 1.3.
 
 ### Release 1.2
 
@@ -398,10 +421,12 @@ The test command, which CI runs through `.ci/run`, is:
     make -j4 ci
 
 It runs the testbench, coverage and mutants on both levels, the lane through
-global placement with its structural check, early sign-off of both levels, and
-the floorplan and scan check with the case that it must fail. It passed in
-414 s on the build machine at commit `0725c91`, from a clean clone with an
-empty home, on four make jobs while layout builds used other cores.
+global placement with its structural check, early sign-off of both levels,
+the floorplan and scan check with the case that it must fail, the lane
+budget check on top route 18 with the case that it must fail, and the gated
+SRAM port check with the cases that it must fail. It passed in 814 s on the
+build machine at commit `943e4d4`, from a clean clone with an empty home, on
+four make jobs while a layout build used other cores.
 
 `make layouts` builds both levels to GDS from the RTL (`make lane-gds
 lane-views` and `make top-final top-gds` alone), and `make handoff` the
