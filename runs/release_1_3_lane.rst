@@ -49,3 +49,43 @@ after the last check in build 2.
    ==========================  ===========================  ==========================
 
 ``runs/lane_build3_groute.png`` is the clean global route.
+
+2 Final stage
+=============
+
+The final stage's first repair round split two clock leaves, placed 100
+input net diodes and rerouted 513 nets. Its detailed route took 31
+iterations to reach no violation (5,281 at the first, 3 from the 21st to
+the 30th). The first antenna round then found 46 nets, and the detailed
+route after its diodes stood at 104 violations in its 14th iteration when
+this record was written (about two hours into the stage). The stage, its
+later antenna rounds and its last repair had not ended, so lane 1.3 build 3
+has no final database, views or sign-off yet.
+
+The long routes of the repair rounds come from the north edge's east half,
+where the repair and the diodes move cells in rows that the vertex pins'
+hold buffers and the vertex registers already fill. The 46 antenna nets are
+new to this build's flow (build 2's figure for its first round is not on
+record), and were not read further.
+
+3 Top trial 2
+=============
+
+The top of main (release 1.3's RTL with the SRAM port gate change of review
+row G1) was placed and globally routed on lane views from the lane's trial
+tree (``make top-groute LANE_VIEW_DB=clock_trial``), to judge the top's
+floorplan and congestion before the lane's final views exist. It is a trial
+only: every top stage reruns on the final views.
+
+.. table:: Top trial 2
+
+   ===================  =====================================
+   Figure               Value
+   ===================  =====================================
+   synthesis            46 s
+   placement            1,062 s, 19,565 cells, 60% of the
+                        placeable area
+   global route         344 s, no overflow
+   ===================  =====================================
+
+``runs/top_1_3_trial2_groute.png`` is its global route picture.

@@ -70,6 +70,8 @@ reach the stage that gives the figure.
    lane 1.3 build 1        lane   final, stopped    +1.067      0.00      +0.085    0         -      260,987      lane_clock_gates.rst
    lane 1.3 build 2        lane   final             +1.011      0.00      +0.050    0         0      238,370      lane_mapping_by_block.rst
    top 1.3 trial           top    final             +0.302      0.00      +0.100    118       0      -            release_1_3_top_trial.rst
+   lane 1.3 build 3        lane   detailed route    +0.010      0.00      +0.064    0         0      -            release_1_3_lane.rst
+   top 1.3 trial 2         top    global route      -           -         -         0         -      -            release_1_3_lane.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -156,3 +158,7 @@ routed repair stood at 1,695 violations in its 17th iteration, rising from
 flow after its second routed repair, not flat and not signed off.
 Lane 1.3 build 2 is timed by sign-off, with sign-off's cell area; sign-off
 failed it on three antenna nets and five pins 3 ps over the slew limit.
+Lane 1.3 build 3 is timed by the flow after its routed repair at global
+route; its final stage had not ended when it was recorded. The top 1.3
+trial 2 is main's top placed and globally routed on the lane's trial-tree
+views, and was not timed.
