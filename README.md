@@ -120,7 +120,13 @@ footprint and every other target held. Its state at this commit:
   a 10% slew margin in the routed repair and antenna rounds after its last
   repair; it routes without a violation at +0.010 ns setup and +0.064 ns
   hold by the flow after the routed repair (`runs/release_1_3_lane.rst`);
-  its final stage and sign-off had not ended at this commit;
+  its final stage was still in its antenna rounds (46 nets in the first)
+  after two hours at this commit, so it has no final database, views or
+  sign-off yet, and the figures of lane build 2 above are the latest
+  routed lane's;
+* main's top, with the SRAM port gate change, places (19,565 cells) and
+  routes globally without overflow on the lane's trial-tree views (top
+  trial 2, `runs/release_1_3_lane.rst`);
 * a review of the clock gates and power figures (review rows G1 to G3 in
   `doc/design_review.rst`) found that an SRAM port gate enabled by the
   port's select alone stopped the macro's clock with its select register
