@@ -324,21 +324,33 @@ Known weaknesses:
   own cells of release 1.2 2.1 mW lower than sign-off, a difference whose
   cause was not found (`runs/power_release_1_2.txt`);
 * the power report's activity comes from runs without cell delay, so glitch
-  power is left out, and half of the lane's power is given to blocks by
+  power is left out (review row G3: the area mapping of the fit, time
+  correction and vertex match may glitch more, and no delay-annotated run
+  measured it), and half of the lane's power is given to blocks by
   connectivity, since synthesis renames most cells;
+* every SRAM power figure is an estimate on the kit's typical-only Liberty,
+  which gives a deselected clock edge an access's energy, so the saving
+  from gating the SRAM ports is smaller in silicon (review row G2);
+* with the SRAM gate change the top's mutant draw has a new survivor, 17
+  (the lane's pipeline gate enable stuck at 1 in one lane copy), which
+  changes power only, like every gate enable stuck at 1; no check of the
+  project counts gated clock edges, so none can catch it;
 * the lane's utilization at the floorplan is 46.2%, 1.2 points above the
   45% floor of the fixed outline, and its delay-mapped part sits at a step
   of the dividers' area between required times of 3.5 and 4.0 ns
   (`runs/lane_mapping_by_block.rst`);
 * the lane's tree stage pads each of about 300 gate copies one delay cell at
-  a time with a full timing update, about 9 minutes at eight threads, and
-  the detailed routes of its routed repair converge slowly (one met1 short
-  held for over 20 iterations in lane 1.3 build 2);
+  a time with a full timing update, 9 to 21 minutes at eight threads, and
+  the detailed routes of its routed repair converge slowly in the north
+  edge's east half (one met1 short held for over 20 iterations in lane 1.3
+  build 2; 31 iterations for the first repair round of build 3, whose
+  first antenna round found 46 nets); the final stage takes over two hours;
 * the top's global route left 118 overflow to the detailed router on the
   top trial (release 1.2: 9), which the detailed router cleared;
 
 * the sorter ranks the four lane results before its input register, so the
-  lane's `out_` ports get a budget of 9.5 ns;
+  lane's `out_` ports get a budget of 10.5 ns, which leaves the lane 2.83 ns
+  from its mean clock arrival;
 * the flow times `scan_en` with a multicycle of three core cycles and leaves
   out `test_mode`'s own paths, which sign-off does not see, since it holds both
   by case analysis in both modes; no at-speed capture is timed;
