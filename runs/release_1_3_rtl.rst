@@ -103,3 +103,21 @@ The four-state reset simulation of the RTL of both changes passes
 Not run on the new RTL at this point: gate-level simulation, equivalence,
 crossings, timing, scan shift and power of the final netlists, which
 sign-off and the project's scripts run on the built layouts.
+
+4 SRAM port gates after review
+==============================
+
+Review row G1 found that a port gate enabled by the port's select alone
+stops the macro's clock with the macro's own select register set, which
+holds a wordline open. Each SRAM port gate now also passes the edge after
+the last access and every edge of a core reset (specification, section
+2.3). Assertions in both wrappers model the macros' select registers on the
+gated clocks; ``make sram-trail`` passes on the RTL, and ``make
+sram-trail-fault`` fails on copies whose gates pass only the access edges,
+in the ring wrapper and in the calibration wrapper. The top's function
+checks on the changed RTL (``signoff run signoff/dpf_top.toml --only
+lock,design,bench,coverage,mutants``) pass: bench 15 of 15 at 300.01
+Mclusters/s, coverage, and mutants 2 of 2 with survivors 11, 17, 97 and
+107. Survivors 97 and 107 are 96 and 106 above, renumbered by the two new
+registers; 11 is the bridge's write data load above; 17 is the lane's
+pipeline gate enable stuck at 1 in one lane copy, which changes power only.
