@@ -117,17 +117,21 @@ minimum lengths and how each is released.
 
 .. table:: Resets
 
-   ==========  ========  =================  =============================================
-   Reset       Clock     Minimum length     Release
-   ==========  ========  =================  =============================================
-   rst_core_n  clk_core  3 clk_core cycles  at any time, through a two-stage synchronizer
-                                            (bypassed while ``test_mode`` is 1)
-   hresetn     hclk      3 hclk cycles,     synchronous to ``hclk``, within the AHB input
-                         60 ns              budget
-   ==========  ========  =================  =============================================
+   ==========  ========  ============================  =============================================
+   Reset       Clock     Minimum length                Release
+   ==========  ========  ============================  =============================================
+   rst_core_n  clk_core  3 clk_core cycles, and 3      at any time, through a two-stage synchronizer
+                         hclk cycles with an hclk      (bypassed while ``test_mode`` is 1)
+                         period over 20.0 ns
+   hresetn     hclk      3 hclk cycles and 60 ns, and  synchronous to ``hclk``, within the AHB input
+                         7 clk_core cycles with a      budget
+                         clk_core period over
+                         13.333 ns
+   ==========  ========  ============================  =============================================
 
-Both clocks must run while either reset is released, and a reset of one
-domain alone leaves the other running. The fabric may rely on the following
+Either clock may run slower than its rated period, and the minimum lengths
+then count in the slower clock. Both clocks must run continuously, and a
+reset of one domain alone leaves the other running. The fabric may rely on the following
 (specification, sections 2.2 and 9.4):
 
 * While ``hresetn`` is low the fabric must start no transfer. The bridge then
@@ -139,10 +143,11 @@ domain alone leaves the other running. The fabric may rely on the following
 * Until the core-ready flag has reached ``hclk`` after ``rst_core_n`` is
   released, every transfer is answered ERROR and not performed. A transfer
   cut by either reset is performed once or not at all.
-* After ``rst_core_n`` is released, cluster and vertex inputs are ignored until
-  the synchronized release. The vertex ring then drops beats up to and
-  including the first with ``vtx_last``, and clusters are dropped until the
-  first frame start.
+* Cluster and vertex inputs sampled at the first two rising edges of
+  ``clk_core`` after ``rst_core_n`` rises are ignored, and those from the third
+  are taken (from the fourth when the release meets the first edge). The
+  vertex ring then drops beats up to and including the first with
+  ``vtx_last``, and clusters are dropped until the first frame start.
 * The calibration tables are not initialized at power-up and keep their
   contents through a core reset. They must be loaded before the stream enables
   in CTRL are set.

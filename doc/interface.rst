@@ -92,7 +92,7 @@ chains 24 to 31 to the top level.
    test_mode        in     1       scan mode
    scan_en          in     1       scan shift
    scan_in          in     6       chain inputs
-   scan_out         out    6       chain outputs
+   scan_out         out    6       chain outputs, 0 in the RTL until stitched
    in_valid         in     1       an accepted cluster is on ``in_data``
    in_data          in     96      cluster word
    cal_data         in     32      calibration word of the cluster that is in stage 2
@@ -101,12 +101,16 @@ chains 24 to 31 to the top level.
    cfg_win_z        in     8       z window, 4 mm
    cfg_win_t        in     10      time window, 100 ps
    cfg_et_min       in     12      displaced threshold on et
-   cfg_d_min        in     16      smallest valid determinant
+   cfg_d_min        in     16      smallest valid determinant, read while the cluster is in stage 4
    out_valid        out    1       a result is on ``out_data``
    out_fit_valid    out    1       the fit was valid, 0 while ``out_valid`` is 0
    out_displaced    out    1       the cluster is a displaced candidate, 0 while ``out_valid`` is 0
    out_data         out    54      result fields, below
    ===============  =====  ======  ==================================================================
+
+The vertex, shadow and result registers have no reset. ``out_data`` is
+undefined until the first result after reset, and ``vtx_load`` must come
+before the first cluster after reset reaches stage 16.
 
 .. table:: Lane result ``out_data[53:0]``
 

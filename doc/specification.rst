@@ -52,8 +52,11 @@ The blocks below are listed in data-flow order.
    hclk        20.0 ns      AHB bridge only, asynchronous to clk_core
    ==========  ===========  ============================================================
 
-In scan shift mode both clocks run at 40.0 ns. Every register is clocked on the
-rising edge. The SRAMs read on the falling edge and deliver read data late in
+In scan shift mode both clocks run at 40.0 ns. Either clock may run slower
+than its period above, and the reset lengths of section 2.2 then count in the
+slower clock. The AHB wait bound of section 9.1 holds only at the periods
+above. Both clocks run continuously in every mode, and stopping either one is
+not supported. Every register is clocked on the rising edge. The SRAMs read on the falling edge and deliver read data late in
 the cycle, so every SRAM read port is followed by a capture register that sits
 beside the macro, with no logic between the macro and that register.
 
@@ -70,21 +73,31 @@ other AHB inputs (interface details, section 4).
 
 .. table:: Reset behaviour
 
-   ============  ===========  =====================================================================
-   Reset         Min. length  What it clears
-   ============  ===========  =====================================================================
-   rst_core_n    3 clk_core   lanes, receivers, framer, ring states, broadcast, sorter, registers,
-                              counters, core side of the handshake, core-ready flag
-   hresetn       3 hclk       AHB bridge, its request flag, its two synchronizers and its
-                              start-up count
-   ============  ===========  =====================================================================
+   ============  ============================  ===================================================
+   Reset         Min. length                   What it clears
+   ============  ============================  ===================================================
+   rst_core_n    3 clk_core cycles, and 3      lanes, receivers, framer, ring states, broadcast,
+                 hclk cycles with an hclk      sorter, registers, counters, core side of the
+                 period over 20.0 ns           handshake, core-ready flag
+   hresetn       3 hclk cycles and 60 ns, and  AHB bridge, its request flag, its two
+                 7 clk_core cycles with a      synchronizers and its start-up count
+                 clk_core period over
+                 13.333 ns
+   ============  ============================  ===================================================
 
 A reset of one domain alone leaves the other domain running. The minimum
 length of ``rst_core_n`` covers the two synchronizer stages and one further
-edge. The minimum length of ``hresetn``, together with the bridge's start-up
-count, lets a core access that the reset cuts finish before the bridge raises
-its next request (section 9.4). Both clocks must run while a reset is
-released. The calibration tables keep their contents through a core reset,
+edge. After ``rst_core_n`` is asserted, the bridge can still raise a request
+at the next two ``hclk`` edges, on the core-ready flag as it stood before the
+assertion, and it lowers that request at the edge after. The core's request
+synchronizer leaves reset high and the core sets its flag only after sampling
+the request low, so such a request is never performed as long as the core
+stays in reset past the last edge that can raise it. With ``hclk`` at 20.0 ns
+the 3 ``clk_core`` cycles and the synchronized release do so, and 3 ``hclk``
+cycles do so with any slower ``hclk``. The minimum length of ``hresetn``,
+together with the bridge's start-up count, lets a core access that the reset
+cuts finish before the bridge raises its next request (section 9.4). The
+calibration tables keep their contents through a core reset,
 because every SRAM input is driven from a register without reset whose input
 is gated by the reset state; a calibration write that is being handed over
 when the core reset is asserted lands once or not at all (section 9.4). The
@@ -93,8 +106,10 @@ to empty.
 
 After ``rst_core_n`` is released:
 
-* cluster and vertex inputs are ignored until the synchronized release, and the
-  ring then drops vertex beats up to and including the first beat with
+* cluster and vertex inputs sampled at the first two rising edges of
+  ``clk_core`` after ``rst_core_n`` rises are ignored, and those from the third
+  are taken (from the fourth when the release meets the first edge);
+* the ring drops vertex beats up to and including the first beat with
   ``vtx_last`` (section 7.2);
 * clusters are dropped until the first frame start;
 * the bridge answers every AHB transfer with ERROR until the core-ready flag
@@ -465,7 +480,9 @@ passes and the streams would accept clusters only on cycles of one parity.
 
 A frame opens in the cycle in which ``clu_frame_start`` is 1 and the start is
 accepted. ``clu_frame_bx`` in that cycle names the frame's crossing and ring
-slot. Clusters in the cycle of the start belong to the new frame.
+slot. ``clu_frame_bx`` counts the crossings that the chip sees modulo 32, one
+step for each frame, and ``vtx_bx`` numbers them the same way. Clusters in the
+cycle of the start belong to the new frame.
 
 .. table:: Start rules, for a start ``k`` cycles after the last accepted start
 
@@ -539,8 +556,11 @@ and a lead of 16, a beat is handled as below, in this order.
                                                COMPLETE with vtx_last, else FILLING
    ==========================================  =========================================
 
-A beat on the pins in cycle ``y`` is therefore accepted for slot ``S`` only
-when ``y <= c0 + 2``, where ``c0`` is the cycle of the start naming ``S``.
+A beat on the pins in cycle ``y`` is handled in cycle ``y + 1``, after a read
+that starts in that cycle, so it sees the new pointer and the slots that the
+read empties. A beat on the pins in cycle ``y`` is therefore accepted for slot
+``S`` only when ``y <= c0 + 2``, where ``c0`` is the cycle of the start naming
+``S``.
 
 7.3 Ring read
 -------------
@@ -588,8 +608,8 @@ takes effect is not defined.
 8 Sorter and output
 ===================
 
-The sorter receives each lane's result two cycles after the lane's ``out_``
-stage, one cycle in its input register. Results of one frame all reach the
+A lane result is in the sorter's input register in the cycle after the lane's
+``out_`` stage, and in the running four one cycle later. Results of one frame all reach the
 sorter before any result of the next frame, because every lane has the same
 latency and frames do not overlap.
 
@@ -606,7 +626,11 @@ waiting behind it. Frame starts at least 11 cycles apart close no more than
 three frames within any eight cycles, so it never overflows.
 
 The first beat of a frame whose last result is in the sorter input register in
-cycle ``r`` is on the pins in cycle ``r + 2`` when the output is free.
+cycle ``r`` is on the pins in cycle ``r + 2`` when the output is free. A frame
+with no result closes in the cycle after its record arrives, or in the cycle
+after the previous frame closes when that is later. Its first beat is then on
+the pins in the next cycle when the output is free, that is two cycles after
+the record at the earliest.
 
 9 Configuration
 ===============
@@ -632,9 +656,32 @@ the two-cycle ERROR response, whose first cycle has ``ahb_hreadyout`` = 0 and
    ==================================================  ======================
 
 ``ahb_hrdata`` is zero except in the cycle that completes an OKAY read. With
-``clk_core`` at speed, a transfer that finds the handshake idle has at most 14
-data-phase cycles, counting the one that completes it. A transfer held after
-the release of ``hresetn`` has the further wait states that section 2.2 gives.
+both clocks at their periods, every transfer has at most 14 data-phase cycles,
+counting the one that completes it. A transfer held after the release of
+``hresetn`` has the further wait states that section 2.2 gives.
+
+The bound follows the longest access, a calibration read whose address phase
+is sampled at the edge that completes the previous transfer, so that its
+request waits for the previous acknowledge to fall and cross back. Each
+crossing allows the synchronizer's first flop one period to resolve late. The
+table gives the latest time of each step from that address phase.
+
+.. table:: AHB wait bound
+
+   ==================================================================  ========
+   Step                                                                Latest
+   ==================================================================  ========
+   previous request falls, one ``hclk`` before                         -20.0 ns
+   acknowledge falls, 4 ``clk_core`` periods later                     33.3 ns
+   request raised at the fourth ``hclk`` edge after                    100.0 ns
+   acknowledge rises, 7 ``clk_core`` periods later (READ1 to READ3)    193.3 ns
+   transfer completes at the fifth ``hclk`` edge after                 280.0 ns
+   ==================================================================  ========
+
+That is 14 cycles of ``hclk``. A transfer whose address phase is sampled at
+least four ``hclk`` cycles after the previous transfer completes finds the
+acknowledge low, raises its request one edge after the address phase, and has
+at most 10.
 
 9.2 Handshake
 -------------
@@ -662,8 +709,8 @@ sees a read and a write of one address in one cycle.
 
 The core-ready flag is cleared by ``rst_core_n``. It is set in the first cycle
 after the synchronized core reset release in which the synchronized request is
-low, so a request left over from before the reset is never performed after it.
-The flag reaches the bridge through two ``hclk`` flops reset only by
+low, so a request left over from before a reset of the minimum length of
+section 2.2 is never performed after it. The flag reaches the bridge through two ``hclk`` flops reset only by
 ``hresetn``, and no bridge logic reads it before those flops. While the
 synchronized flag is low the bridge answers ERROR, and a transfer waiting for
 the core ends with ERROR and lowers the request.
@@ -684,8 +731,11 @@ acknowledge to cross back. The first acknowledge that the bridge reads before
 raising a request is sampled at edge 4, at least 120 ns after ``hresetn``
 fell when it is held for its minimum length of 60 ns. The remaining 26.7 ns
 cover the reset's own delay to the request flop, which the recovery check on
-``hresetn`` keeps near 10 ns. Such an access is therefore performed once in the core,
-with no response on the bus, and the next request finds the handshake idle.
+``hresetn`` keeps near 10 ns. With a slower ``clk_core`` the seven periods
+grow, and ``hresetn`` held for seven of them puts edge 4 at least 60 ns later
+than seven periods after its fall, which covers that delay. Such an access is
+therefore performed once in the core, with no response on the bus, and the
+next request finds the handshake idle.
 
 9.5 Counters
 ------------
@@ -693,7 +743,26 @@ with no response on the bus, and the next request finds the handshake idle.
 Every counter is 16 bits, saturates at 0xFFFF and adds every event of a cycle
 (up to four for per-stream events). Events reach the counters through a
 register, so a counter adds in core cycle n the events that its source
-signalled in cycle n - 1.
+signalled in cycle n - 1. The table below gives the cycle in which each
+counter adds an event, from the cycle ``c`` in which its cause is on the pins.
+
+.. table:: Counter events
+
+   ================  ==============================================  ============
+   Counter           Cause on the pins in cycle ``c``                Added in
+   ================  ==============================================  ============
+   FRAMES            an accepted frame start                         ``c + 2``
+   EARLY_STARTS      an ignored frame start                          ``c + 2``
+   FRAME_TIMEOUTS    no frame start in cycle 12 of a frame, ``c``    ``c + 2``
+   DROPPED_CLUSTERS  a valid cluster on an enabled stream, no frame  ``c + 2``
+   LATE_BEATS        a late beat                                     ``c + 2``
+   OVERRUN_BEATS     a beat to a COMPLETE slot                       ``c + 2``
+   OVERLONG_LISTS    a ninth beat                                    ``c + 2``
+   INCOMPLETE_LISTS  the start whose ring read finds the list        ``c + 5``
+                     incomplete
+   INVALID_FITS      a cluster whose fit is invalid                  ``c + 22``
+   CANDIDATES        a cluster that the lane finds displaced         ``c + 22``
+   ================  ==============================================  ============
 
 An access to a counter takes effect in the core cycle in which the core starts
 it, the first cycle in which the synchronized request is high while the core
