@@ -443,6 +443,10 @@ report_top_timing cts_built
 
 # Sign-off times one corner at a time on extracted parasitics, with the SDC's
 # 5% derates. The hold margin covers the difference from placement estimates.
+# The SRAM pin drivers' inner nets stay as placed, as in the global route
+# stage: the hold repair stopped on a buffer for a chain's first stage, whose
+# loads are all kept (RSZ-3009).
+set_dont_touch [get_nets {sram_drive_*_out sram_data_*_out}]
 repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
