@@ -1,8 +1,8 @@
-============================
-Release 1.3 Lane, Build 3
-============================
+===========================
+Release 1.3 Lane Builds
+===========================
 
-Lane 1.3 build 3 is the lane of main: release 1.3's RTL and mapping (as in
+Lane 1.3 build 3 was the lane of main at its start: release 1.3's RTL and mapping (as in
 build 2, ``runs/lane_mapping_by_block.rst``), built to the port budgets that
 follow top route 18 (``runs/lane_rebudget.rst``), with the flow's answers to
 build 2's sign-off misses. Build 2 failed sign-off's ``antenna`` on three
@@ -89,3 +89,172 @@ only: every top stage reruns on the final views.
    ===================  =====================================
 
 ``runs/top_1_3_trial2_groute.png`` is its global route picture.
+
+4 Build 4
+=========
+
+Build 3's final stage died unfinished when its session ended, after 2.5
+hours in its repair and antenna rounds. Its first repair round had placed the
+100 input diodes and split two clock leaves on the routed lane, and the
+detailed route of its 513 changed nets took 78 minutes. Build 4 moves both
+edits ahead of the global route (commit ``49b6e26``), so that the router
+builds every net once around them, and repairs slew with the 10% margin in
+the global route stage too. It starts from build 3's tree stage.
+
+.. table:: Builds 3 and 4 to the detailed route
+
+   ===============================  ========================  ========================
+   Figure                           Build 3                   Build 4
+   ===============================  ========================  ========================
+   input diodes (span over 60 um)   100, in the final stage   27, before global route
+   global route overflow            0                         0
+   setup after routed repair        +0.010 ns at ss           +0.006 ns at ss
+   hold after routed repair         +0.064 ns at ff           +0.054 ns at ff
+   antenna nets after global route  not read                  11 (14 pins)
+   detailed route                   0 violations, 14          0 violations, 9
+                                    iterations, 2,059 s       iterations, 2,375 s
+   final stage, first repair        101 slew pins, 513 nets   59 slew pins, 51 cells
+                                    rerouted                  resized, 218 nets
+                                                              rerouted
+   ===============================  ========================  ========================
+
+The span counts at the tree stage, before the routed hold repair, so build 4
+places 27 diodes where build 3 placed 100 on the routed lane.
+``runs/lane_build4_groute.png`` is its global route. On the routed database
+with extracted parasitics (the views of top trial 3, section 6), the lane
+reads +0.893 ns setup at ss and +0.047 ns hold at ff in func mode, with a
+mean insertion of 2.279 ns at ss.
+
+The final stage's first detailed route after its repair still took about an
+hour (4,457 violations at the first iteration for 218 rerouted nets). The
+antenna rounds then found 64, 16 and 12 violations (23, 12 and 8 nets)::
+
+   [INFO GRT-0012] Found 64 antenna violations.
+   [INFO GRT-0015] Inserted 67 diodes.
+   [INFO GRT-0012] Found 16 antenna violations.
+   [INFO GRT-0015] Inserted 16 diodes.
+   [INFO GRT-0012] Found 12 antenna violations.
+   [INFO GRT-0015] Inserted 12 diodes.
+
+Five nets stayed through all three rounds, each an input net from its pin to
+a hold delay cell on met3, as in build 2:
+
+.. table:: Input nets over the antenna ratio in every round of build 4
+
+   ==============  ================  ===============================  ===========
+   Net             First load        Pin to load (um, routed)         met3 ratio
+   ==============  ================  ===============================  ===========
+   vtx_data[116]   hold6170          47 east, 13 south                707
+   vtx_data[215]   hold6025          37 east, 15 south                517
+   vtx_data[245]   hold6228          40 east, 13 south                473
+   vtx_data[259]   hold6142          35 east, 13 south                596
+   vtx_data[297]   hold6273          41 east, 15 south                672
+   ==============  ================  ===============================  ===========
+
+The ratios are the met3 side-area ratios of the third round's report.
+
+A hold delay cell (``dlygate4sd3_1``) has a gate of 0.126 um2, which allows
+about 31 um of met3 at the side-area ratio of 400, and an input net has no
+driver in the lane whose diffusion would protect it. The 60 um span missed
+these nets. The diode that the global route stage's repair gave
+``vtx_data[116]`` (``ANTENNA_131``, 7 um east and 14 um south of its cell)
+did not clear it, nor did the diodes of the final stage's rounds.
+
+5 Build 5
+=========
+
+Build 5 places a diode beside the first load of every input net whose pins
+span more than 30 um (commit ``0cbc215``), 259 nets, from build 4's tree
+stage. Its global route has no overflow, with +0.002 ns setup at ss and
++0.054 ns hold at ff after the routed repair, so the vertex pin rows take
+these diodes where one on every input net (568) had overflowed. Its detailed
+route and final stage were started at ``0cbc215`` and had not ended at this
+commit (clone ``/var/cache/s15``).
+
+Sign-off's timing and antenna checks were run on build 4's routed database,
+before its final stage (``signoff run signoff/dpf_lane.toml --only
+timing,antenna``, the database in place of ``final.odb``)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  sdc          20 of 20 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/ss_100C_1v60: 156 pins over; worst u_match.vertex[112]$_DFF_P_/D 1.69 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst input3560/X 92.17 fF (at most 81.49)
+   OPEN  antenna      0 of 1 items passed
+           fail nets: 12 nets break an antenna rule
+   figures: setup_slack_ns=0.89336 hold_slack_ns=0.040778
+
+So the routed lane meets setup and hold against main's port budgets in both
+modes at every corner, and the budgets pass sign-off's ``sdc`` check. The
+slew misses far exceed build 2's (five pins at 0.753 ns). Each vertex input
+runs from its pin through a hold delay cell to an input buffer (``buf_1``),
+which drives the long net to its vertex register (``input3560``, 92 fF, 1.69
+ns). The global route stage already ends with 125 such pins on its own
+estimates (``global_route.electrical.rpt``), after its hold and antenna
+repairs, and the final stage's repair reads the routed nets as wire load
+models::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0034] Found 59 slew violations.
+   [INFO RSZ-0039] Resized 51 instances.
+
+A second ``repair_design`` after the global route stage's antenna repair
+found no slew violation on the global-route estimates, and the incremental
+route after it stopped (``GRT-0232``), so it was not kept. Why the repair
+does not see the pins that the report then lists is not known yet.
+
+6 Top trial 3
+=============
+
+Top trial 3 builds main's top on views written from build 4's routed
+database (``route.odb`` with extracted parasitics, one corner a session),
+with the lane view variables of the top's make stages pointed at them. Its
+tree stage stopped in the hold repair::
+
+   [INFO RSZ-0046] Found 493 endpoints with hold violations.
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'sram_drive_238_0/X'.
+
+The lane's insertion is 1.938 ns at ss here (release 1.2's lane 2.198 ns),
+so the balancing target, the lanes' latest registers, fell to 4.457 ns, and
+the gated SRAM clock pins stayed up to 1.1 ns after it (ring SRAM 0 at
+5.55 ns). The macros' inputs then had -0.66 ns of hold at the tree stage,
+and the repair chose a buffer on the net between the first and second stage
+of an SRAM address driver chain, whose one load is a kept stage. The global
+route stage keeps those nets for the same stop. The tree stage now keeps
+them too (commit ``22e4406``), and the repair buffers the chains' inputs:
+
+.. table:: Top trial 3, tree stage
+
+   ===================  ===================================
+   Figure               Value
+   ===================  ===================================
+   hold buffers         513
+   setup                +0.067 ns at ss
+   hold                 +0.100 ns at ff
+   clock groups         4.155 to 5.550 ns at ss (115)
+   ===================  ===================================
+
+The groups spread over 1.4 ns at the tree stage, against the specification's
+skew limit of 0.8 ns, since the tree stage balances to the lanes alone and
+the global route stage lifts the lanes by at most 0.5 ns. The global route
+stage then read:
+
+.. table:: Top trial 3, global route stage before its repair
+
+   =====================================  ==========================================
+   Figure                                 Value
+   =====================================  ==========================================
+   first route overflow                   841 (release 1.2's route 18: 9)
+   target after lifting the lanes         5.030 ns at ss
+   SRAM clock pins after the target       7, up to 5.796 ns (u_ring1)
+   groups after balancing                 4.203 to 5.698 ns at ss
+   setup, hold after balancing            -2.470 ns at ss, -0.490 ns at ss
+   =====================================  ==========================================
+
+The worst setup path ran from ``clu3_data[76]`` through four placer buffers
+(one ``buf_2`` driving 0.613 pF) to ``u_rx3``, which the stage's repair
+should mend. The trial was stopped in that repair, after 110 minutes in the
+stage, to free the cores for the lane builds, so its routed figures are not
+known. The gated SRAM clock pins coming up to 0.8 ns after the lifted
+target, and the overflow, are the top's open work on release 1.3's lane.

@@ -115,18 +115,28 @@ footprint and every other target held. Its state at this commit:
   group's flat outside share exceeds its budget; `make
   signoff-timing-budget-fault` shows it failing on route 18 against
   release 1.2's 9.5 ns (`runs/lane_rebudget.rst`);
-* lane 1.3 build 3, the lane of main, is built to those budgets, with a
-  diode beside the first load of each input net whose pins span over 60 um,
-  a 10% slew margin in the routed repair and antenna rounds after its last
-  repair; it routes without a violation at +0.010 ns setup and +0.064 ns
-  hold by the flow after the routed repair (`runs/release_1_3_lane.rst`);
-  its final stage was still in its antenna rounds (46 nets in the first)
-  after two hours at this commit, so it has no final database, views or
-  sign-off yet, and the figures of lane build 2 above are the latest
-  routed lane's;
-* main's top, with the SRAM port gate change, places (19,565 cells) and
-  routes globally without overflow on the lane's trial-tree views (top
-  trial 2, `runs/release_1_3_lane.rst`);
+* lane 1.3 build 3 was built to those budgets with input diodes placed in
+  its final stage; that stage took over 2.5 hours in its repair and antenna
+  rounds and did not end. Lane 1.3 build 4 (`49b6e26`) places the diodes
+  and splits the two long clock leaves before the global route; its routed
+  database, before its final stage, passes sign-off's `slack` (setup
+  +0.893 ns, hold +0.041 ns, both modes, every corner) and `sdc` checks
+  against the corrected budgets, and fails `antenna` (12 nets) and
+  `electrical` (156 pins over the slew limit at ss, worst 1.69 ns, where
+  input buffers after hold delay cells drive the vertex registers)
+  (`runs/release_1_3_lane.rst`, section 5). Five `vtx_data` nets from
+  their pins to hold delay cells stayed over the antenna ratio through its
+  final stage's three antenna rounds, so main gives a diode to every input
+  net whose pins span over 30 um (`0cbc215`, 259 nets, global route
+  without overflow, lane build 5, not yet routed). No final lane of
+  release 1.3 has been signed off, and the lane figures in the targets
+  table are release 1.2's;
+* main's top stopped at its tree stage on build 4's views (RSZ-3009 in the
+  hold repair, on a kept SRAM driver stage); the stage now keeps those nets
+  as the global route stage does (`22e4406`) and passes with 513 hold
+  buffers; at its global route stage the trial read 841 overflow and gated
+  SRAM clock pins up to 0.77 ns after the target, and it was stopped there
+  (top trial 3, `runs/release_1_3_lane.rst`, section 6);
 * a review of the clock gates and power figures (review rows G1 to G3 in
   `doc/design_review.rst`) found that an SRAM port gate enabled by the
   port's select alone stopped the macro's clock with its select register
@@ -149,9 +159,10 @@ footprint and every other target held. Its state at this commit:
 * the top's place stage no longer runs `optimize_mirroring`.
 
 `signoff/pending` lists every check that main fails, with its figure and
-the build that gave it. Open for release 1.3: lane build 3's sign-off, the
-top's build on it and its sign-off (the engine's power target is open until
-then), flat timing of that top against the corrected lane budgets, scan and
+the build that gave it. Open for release 1.3: the lane's slew misses after
+the hold repair and its input antennas, a final lane and its sign-off, the
+top's build on it (its SRAM clock pins and overflow) and its sign-off (the
+engine's power target is open until then), flat timing of that top against the corrected lane budgets, scan and
 four-state checks of the new netlists, the hand-off views, the release
 notes, the stage record of two builds from empty build folders, and the
 clean rebuild of the release commit. Until the top is built,
@@ -344,9 +355,22 @@ Known weaknesses:
   the detailed routes of its routed repair converge slowly in the north
   edge's east half (one met1 short held for over 20 iterations in lane 1.3
   build 2; 31 iterations for the first repair round of build 3, whose
-  first antenna round found 46 nets); the final stage takes over two hours;
+  first antenna round found 46 nets); the final stage takes over two hours,
+  since even a repair of 51 cells (build 4) gives its detailed route over
+  4,000 violations to clear, about an hour, and each antenna round costs
+  another 30 to 40 minutes;
+* the lane's final stage repairs slew on wire load models for the nets it
+  changes (EST-0027), so it cannot mend the slew misses of the routed lane;
+  a second repair after the global route stage's antenna repair saw none of
+  the 125 pins that that stage's report lists, for a reason not yet found;
 * the top's global route left 118 overflow to the detailed router on the
-  top trial (release 1.2: 9), which the detailed router cleared;
+  top trial (release 1.2: 9), which the detailed router cleared, and 841 on
+  top trial 3 on release 1.3's lane, where the gated SRAM clock pins also
+  came up to 0.77 ns after the balancing target;
+* the documents allow either clock to run slower than rated, with reset
+  lengths given for that case, but the testbench keeps `hclk` at 20.0 ns and
+  is run with `clk_core` at 13.333 ns, so the slower-clock reset lengths
+  rest on the specification's arguments (sections 2.2 and 9.4);
 
 * the sorter ranks the four lane results before its input register, so the
   lane's `out_` ports get a budget of 10.5 ns, which leaves the lane 2.83 ns
