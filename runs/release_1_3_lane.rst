@@ -198,10 +198,20 @@ models::
    [INFO RSZ-0034] Found 59 slew violations.
    [INFO RSZ-0039] Resized 51 instances.
 
-A second ``repair_design`` after the global route stage's antenna repair
-found no slew violation on the global-route estimates, and the incremental
-route after it stopped (``GRT-0232``), so it was not kept. Why the repair
-does not see the pins that the report then lists is not known yet.
+The same repair, run alone on build 4's routed database with its extracted
+parasitics, resized 51 cells (``input3560`` to ``buf_4``) and left 66 pins
+over the limit by the timer's own count. All of them are on six input nets
+(``vtx_data[121]``, ``[132]``, ``[190]``, ``[197]``, ``[243]`` and
+``[282]``) at up to 0.916 ns. Each is driven by the port's driving cell of
+the SDC, runs from the pin to a hold delay cell and an input buffer, and
+carries up to nine diodes from the antenna repair (54 of the 66 pins are
+diode pins), which no resizing inside the lane can mend. A second
+``repair_design`` after the global route stage's antenna repair found no
+slew violation on the global-route estimates, and the incremental route
+after it stopped (``GRT-0232``), so it was not kept. Build 5's diodes beside
+the first loads may leave the antenna repair fewer diodes to pile on these
+nets; an input buffer beside each vertex pin, ahead of its hold delay cell,
+would shorten the port nets themselves.
 
 6 Top trial 3
 =============

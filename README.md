@@ -360,9 +360,10 @@ Known weaknesses:
   4,000 violations to clear, about an hour, and each antenna round costs
   another 30 to 40 minutes;
 * the lane's final stage repairs slew on wire load models for the nets it
-  changes (EST-0027), so it cannot mend the slew misses of the routed lane;
-  a second repair after the global route stage's antenna repair saw none of
-  the 125 pins that that stage's report lists, for a reason not yet found;
+  changes (EST-0027); on build 4's routed lane one such repair leaves 66 pins
+  over the slew limit, all on six `vtx_data` input nets driven by the port's
+  driving cell and loaded with up to nine antenna diodes each, which no
+  resizing inside the lane can mend;
 * the top's global route left 118 overflow to the detailed router on the
   top trial (release 1.2: 9), which the detailed router cleared, and 841 on
   top trial 3 on release 1.3's lane, where the gated SRAM clock pins also
