@@ -158,7 +158,33 @@ about 31 um of met3 at the side-area ratio of 400, and an input net has no
 driver in the lane whose diffusion would protect it. The 60 um span missed
 these nets. The diode that the global route stage's repair gave
 ``vtx_data[116]`` (``ANTENNA_131``, 7 um east and 14 um south of its cell)
-did not clear it, nor did the diodes of the final stage's rounds.
+did not clear it, nor did the diodes of the final stage's first rounds.
+
+The stage's last repair round changed no net, and its last antenna rounds
+found 6, 2 and 1 violations, leaving one net by the flow's count. The stage
+took 3 hours 45 minutes. Sign-off of the final layout
+(``runs/lane_build4_signoff.txt``, at ``fe6601d``) passes 26 checks, among
+them ``slack``, ``sdc``, ``electrical``, ``drc``, ``lvs`` and ``power``, and
+leaves two open:
+
+.. table:: Sign-off of lane 1.3 builds 2 and 4
+
+   ===================  ============================  ============================
+   Figure               Build 2                       Build 4
+   ===================  ============================  ============================
+   setup at ss          +1.011 ns                     +0.889 ns
+   hold at ff           +0.050 ns                     +0.039 ns
+   port budgets         release 1.2's                 main's, from top route 18
+   power on workload    31.668 mW                     31.797 mW
+   cell area            238,370 um2                   239,210 um2
+   antenna              3 nets, 450 to 502            1 net, vtx_data[313], 511
+   electrical           5 pins at 0.753 ns            passes
+   record               release 1.2's, open           release 1.2's, open
+   ===================  ============================  ============================
+
+The one antenna net is of the kind that section 5's rule addresses: its pin
+runs on met3 to a hold delay cell (``hold6219``). ``runs/lane_build4_final.png``
+is the final layout.
 
 5 Build 5
 =========
@@ -211,7 +237,9 @@ slew violation on the global-route estimates, and the incremental route
 after it stopped (``GRT-0232``), so it was not kept. Build 5's diodes beside
 the first loads may leave the antenna repair fewer diodes to pile on these
 nets; an input buffer beside each vertex pin, ahead of its hold delay cell,
-would shorten the port nets themselves.
+would shorten the port nets themselves. Sign-off found no slew miss on build
+4's final layout (section 4), so the final stage's later rounds cleared these
+nets; which of its steps did was not read.
 
 6 Top trial 3
 =============

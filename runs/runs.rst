@@ -72,7 +72,7 @@ reach the stage that gives the figure.
    top 1.3 trial           top    final             +0.302      0.00      +0.100    118       0      -            release_1_3_top_trial.rst
    lane 1.3 build 3        lane   detailed route    +0.010      0.00      +0.064    0         0      -            release_1_3_lane.rst
    top 1.3 trial 2         top    global route      -           -         -         0         -      -            release_1_3_lane.rst
-   lane 1.3 build 4        lane   detailed route    +0.893      0.00      +0.041    0         0      -            release_1_3_lane.rst
+   lane 1.3 build 4        lane   final             +0.889      0.00      +0.039    0         0      239,210      release_1_3_lane.rst
    top 1.3 trial 3         top    global route      -2.470      -11.69    -0.490    841       -      -            release_1_3_lane.rst
    lane 1.3 build 5        lane   global route      +0.002      0.00      +0.054    0         -      -            release_1_3_lane.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
@@ -164,9 +164,8 @@ failed it on three antenna nets and five pins 3 ps over the slew limit.
 Lane 1.3 build 3 is timed by the flow after its routed repair at global
 route; its final stage had not ended when it was recorded. The top 1.3
 trial 2 is main's top placed and globally routed on the lane's trial-tree
-views, and was not timed. Lane 1.3 build 4's row is sign-off's timing of its routed
-database before the final stage (both modes, every corner); its final stage
-had not ended when it was recorded. Top 1.3 trial 3 is main's top on views
+views, and was not timed. Lane 1.3 build 4 is timed by sign-off on its final layout, with
+sign-off's cell area; sign-off failed it on one antenna net. Top 1.3 trial 3 is main's top on views
 of that routed database, read at its global route stage after balancing and
 before that stage's repair, where it was stopped; its hold figure is at ss.
 Lane 1.3 build 5 is timed by the flow after its routed repair at global

@@ -115,22 +115,24 @@ footprint and every other target held. Its state at this commit:
   group's flat outside share exceeds its budget; `make
   signoff-timing-budget-fault` shows it failing on route 18 against
   release 1.2's 9.5 ns (`runs/lane_rebudget.rst`);
-* lane 1.3 build 3 was built to those budgets with input diodes placed in
-  its final stage; that stage took over 2.5 hours in its repair and antenna
-  rounds and did not end. Lane 1.3 build 4 (`49b6e26`) places the diodes
-  and splits the two long clock leaves before the global route; its routed
-  database, before its final stage, passes sign-off's `slack` (setup
-  +0.893 ns, hold +0.041 ns, both modes, every corner) and `sdc` checks
-  against the corrected budgets, and fails `antenna` (12 nets) and
-  `electrical` (156 pins over the slew limit at ss, worst 1.69 ns, where
-  input buffers after hold delay cells drive the vertex registers)
-  (`runs/release_1_3_lane.rst`, section 5). Five `vtx_data` nets from
-  their pins to hold delay cells stayed over the antenna ratio through its
-  final stage's three antenna rounds, so main gives a diode to every input
-  net whose pins span over 30 um (`0cbc215`, 259 nets, global route
-  without overflow, lane build 5, not yet routed). No final lane of
-  release 1.3 has been signed off, and the lane figures in the targets
-  table are release 1.2's;
+* lane 1.3 build 4 (`49b6e26`, built in a clone, final stage 3 h 45 min)
+  places the input diodes and splits the two long clock leaves before the
+  global route (build 3, with them in its final stage, did not finish). Its
+  final layout, judged by sign-off at `fe6601d`, passes 26 checks and meets
+  the corrected port budgets in both modes at every corner: setup
+  +0.889 ns at ss, hold +0.039 ns at ff, `sdc`, `electrical`, `drc`, `lvs`
+  and `ir` pass, and the lane takes 31.797 mW on the workload against its
+  33.0 mW target. It fails `antenna` on one net (`vtx_data[313]`, pin to a
+  hold delay cell on met3, ratio 511 against 400) and `record`, which still
+  holds release 1.2's figures (`runs/lane_build4_signoff.txt`,
+  `runs/release_1_3_lane.rst`, section 4). So the lane is not signed off;
+  the lane figures in the targets table are release 1.2's, and no flat
+  figure of release 1.3 exists yet;
+* such nets run from a vertex pin to a hold delay cell whose gate allows
+  about 31 um of met3, so main gives a diode to every input net whose pins
+  span over 30 um (`0cbc215`, 259 nets, global route without overflow);
+  lane build 5 with it was in its final stage at this commit
+  (`runs/release_1_3_lane.rst`, section 5);
 * main's top stopped at its tree stage on build 4's views (RSZ-3009 in the
   hold repair, on a kept SRAM driver stage); the stage now keeps those nets
   as the global route stage does (`22e4406`) and passes with 513 hold
@@ -158,16 +160,15 @@ footprint and every other target held. Its state at this commit:
   (`make handoff-footprint`, with its failing case);
 * the top's place stage no longer runs `optimize_mirroring`.
 
-`signoff/pending` lists every check that main fails, with its figure and
-the build that gave it. Open for release 1.3: the lane's slew misses after
-the hold repair and its input antennas, a final lane and its sign-off, the
-top's build on it (its SRAM clock pins and overflow) and its sign-off (the
-engine's power target is open until then), flat timing of that top against the corrected lane budgets, scan and
-four-state checks of the new netlists, the hand-off views, the release
-notes, the stage record of two builds from empty build folders, and the
-clean rebuild of the release commit. Until the top is built,
-`make signoff`, `make handoff` and `make release` have not been run on
-release 1.3.
+`signoff/pending` lists every check that main fails, with its figure and the
+build that gave it. Open for release 1.3: the lane's input antennas and its
+sign-off, the top's build on it (its SRAM clock pins and overflow) and its
+sign-off (the engine's power target is open until then), flat timing of that
+top against the corrected lane budgets, scan and four-state checks of the
+new netlists, the hand-off views, the release notes, the stage record of two
+builds from empty build folders, and the clean rebuild of the release
+commit. Until the top is built, `make signoff`, `make handoff` and `make
+release` have not been run on release 1.3.
 
 ### Release 1.2
 
@@ -360,10 +361,11 @@ Known weaknesses:
   4,000 violations to clear, about an hour, and each antenna round costs
   another 30 to 40 minutes;
 * the lane's final stage repairs slew on wire load models for the nets it
-  changes (EST-0027); on build 4's routed lane one such repair leaves 66 pins
-  over the slew limit, all on six `vtx_data` input nets driven by the port's
-  driving cell and loaded with up to nine antenna diodes each, which no
-  resizing inside the lane can mend;
+  changes (EST-0027); on build 4's routed lane one such repair left 66 pins
+  over the limit on six `vtx_data` input nets driven by the port's driving
+  cell and loaded with up to nine antenna diodes each, and sign-off found
+  none on the final layout, so a later step of the stage cleared them
+  without any check of the project showing which;
 * the top's global route left 118 overflow to the detailed router on the
   top trial (release 1.2: 9), which the detailed router cleared, and 841 on
   top trial 3 on release 1.3's lane, where the gated SRAM clock pins also
