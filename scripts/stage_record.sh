@@ -29,6 +29,7 @@ rows=(
   "lane    global_route.odb             global_route.odb"
   "lane    route.odb                    route.odb"
   "lane    route.slow.spef              untimed"
+  "lane    repaired.odb                 repaired.odb"
   "lane    final.odb                    final.odb"
   "lane    final.def                    -"
   "lane    final.v                      -"

@@ -28,7 +28,7 @@ define lane_stage
 endef
 
 .PHONY: lane-synth lane-floorplan lane-tapcell lane-pdn lane-place lane-resize lane-detail \
-        lane-cts lane-groute lane-route lane-final lane-gds lane-final-report lane-views
+        lane-cts lane-groute lane-route lane-repair lane-final lane-gds lane-final-report lane-views
 
 synth:     lane-synth
 floorplan: lane-floorplan
@@ -108,6 +108,7 @@ $(LANE)/detail_place.odb: $(LANE)/detail_place.sum
 lane-cts:    $(LANE)/cts.odb
 lane-groute: $(LANE)/global_route.odb
 lane-route:  $(LANE)/route.odb
+lane-repair: $(LANE)/repaired.odb
 lane-final:  $(LANE)/final.odb
 lane-gds:    $(LANE)/final.gds
 
@@ -131,9 +132,16 @@ $(LANE)/route.slow.spef: $(LANE)/route.odb flow/lane/extract.tcl
 	@echo "lane extract route slow"
 	@LANE_DIR=$(LANE) LANE_STAGE=route LANE_CORNER=slow $(OPENROAD) flow/lane/extract.tcl > $(LANE)/extract_route.log 2>&1 || { tail -5 $(LANE)/extract_route.log; exit 1; }
 
+# The routed repair writes final.odb, which is kept as repaired.odb, and the
+# antenna ECO on it writes the lane's final database
 $(eval $(call content_stamp,$(LANE)/final.sum,$(LANE)/route.odb $(LANE)/route.slow.spef flow/lane/final.tcl $(LANE_TCL) $(LANE_SDC_ALL)))
-$(LANE)/final.odb: $(LANE)/final.sum
+$(LANE)/repaired.odb: $(LANE)/final.sum
 	$(call lane_stage,final,flow/lane/final.tcl)
+	@for kind in odb def v; do mv $(LANE)/final.$$kind $(LANE)/repaired.$$kind; done
+
+$(eval $(call content_stamp,$(LANE)/antenna_eco.sum,$(LANE)/repaired.odb flow/lane/antenna_eco.tcl $(LANE_TCL) $(LANE_SDC_ALL)))
+$(LANE)/final.odb: $(LANE)/antenna_eco.sum
+	$(call lane_stage,antenna_eco,flow/lane/antenna_eco.tcl)
 
 # KLayout finds the LEFs of its technology file relative to the DEF, so the
 # copy is written beside the DEF
