@@ -352,6 +352,37 @@ dict for {group entry} $means {
     set latest_pad [lindex $entry 0]
   }
 }
+# Gates and SRAM pins that come after the lanes set a later target, up to
+# target_cap, and the lanes' H is padded by the difference before anything
+# else. Release 1.3's lane has 0.26 ns less insertion than release 1.2's
+# (1.938 ns at ss), so the lanes' target fell to 4.457 ns on top trial 3, and
+# the groups behind gates and the SRAM pins, built up to 5.430 ns, were moved
+# up the tree in 201 steps, each onto a longer net from a higher buffer. 48
+# still came after the target, the global route stage read its groups over
+# 1.4 ns apart, and its first route overflowed by 841, almost all of it in
+# the sorter's part of the spine and over u_lane3's north edge. The cap
+# leaves room under the specification's insertion limit of 6.0 ns for the
+# global route stage's lift of up to 0.5 ns, the spread of the lanes'
+# registers about their mean (0.12 ns at ss) and the routes' own delay.
+set target_cap 5.2
+set late_mean  $target
+dict for {group entry} $means {
+  if {[string match gate:* $group] || ([string match pin:* $group] && ![string match pin:u_lane* $group])} {
+    set late_mean [expr {max($late_mean, [lindex $entry 1])}]
+  }
+}
+set lift [expr {min($late_mean, $target_cap) - $target}]
+if {$lift > 0.03} {
+  set h_driver [[[sta::sta_to_db_pin [get_pins u_lane0/clk_core]] getNet] getFirstOutput]
+  set h_root   [[[[$h_driver getInst] findITerm A] getNet] getFirstOutput]
+  set before   [pin_arrival u_lane0/clk_core clk_core slow]
+  set cells    [pad_pin "[[$h_root getInst] getName]/A" $lift clk_core slow 0.03 u_lane0/clk_core]
+  estimate_parasitics -placement
+  set lifted   [expr {[pin_arrival u_lane0/clk_core clk_core slow] - $before}]
+  puts [format "CLOCK latest gate or SRAM pin %.3f ns: lanes' target %.3f ns lifted by %.3f ns with %d delay cells" \
+    $late_mean $target $lifted $cells]
+  set target [expr {$target + $lifted}]
+}
 puts [format "CLOCK target %.3f ns, latest register leaf %.3f ns at the slow corner" $target $latest]
 # Measured at the latest leaf: measured at the root's input, two delay cells
 # for 0.57 ns put the leaves 0.4 ns past the target on the placement trial
