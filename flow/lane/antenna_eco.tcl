@@ -85,7 +85,8 @@ proc gate_area {master term} {
   return $area
 }
 
-# Legalises one new cell with every other placed cell locked
+# Legalises one new cell with every other placed cell locked, or, with an
+# empty name, nothing
 proc legalise_alone {inst} {
   global block
   set locked {}
@@ -179,6 +180,12 @@ while {[llength $pins] > 0 && $round < $eco_rounds} {
 }
 file copy -force $lane_dir/reports/antenna_eco.$round.rpt $lane_dir/reports/antenna_eco.rpt
 
+# The placer keeps its own copy of the cells from its last run, and filler
+# placement reads that copy: on build 4 it left the sites of a removed diode
+# and the freed part of a swapped cell's old width empty, two nwell.2a gaps
+# of 0.92 um at sign-off. A legalisation with every cell locked reads the
+# database again first.
+legalise_alone ""
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
