@@ -194,8 +194,12 @@ span more than 30 um (commit ``0cbc215``), 259 nets, from build 4's tree
 stage. Its global route has no overflow, with +0.002 ns setup at ss and
 +0.054 ns hold at ff after the routed repair, so the vertex pin rows take
 these diodes where one on every input net (568) had overflowed. Its detailed
-route and final stage were started at ``0cbc215`` and had not ended at this
-commit (clone ``/var/cache/s15``).
+route ended clean, and its final stage was in its fourth antenna round when
+the run died with its session: after the routed repair it found 15 nets over
+the ratio, then 4 and 3 (build 4: 23, 12, 8 and 3), so it did not show fewer
+antenna nets at the end. ``0cbc215`` was reverted (``b291a93``), so that
+main's lane stages up to the final stage have build 4's content, and the
+nets that build 4's rounds leave go to the antenna ECO of section 7.
 
 Sign-off's timing and antenna checks were run on build 4's routed database,
 before its final stage (``signoff run signoff/dpf_lane.toml --only
@@ -296,3 +300,69 @@ should mend. The trial was stopped in that repair, after 110 minutes in the
 stage, to free the cores for the lane builds, so its routed figures are not
 known. The gated SRAM clock pins coming up to 0.8 ns after the lifted
 target, and the overflow, are the top's open work on release 1.3's lane.
+
+7 Antenna ECO on build 4
+========================
+
+The lane's final stage now writes ``repaired.odb`` (the routed repair and
+antenna rounds as before), and a scripted ECO stage
+(``flow/lane/antenna_eco.tcl``, commit ``487fcf8``) turns it into
+``final.odb``. Each round reads the router's antenna report, requires as
+many parsed gate pins as the report counts, and mends each pin over the
+ratio: with a diode legalized beside the gate where one fits within 10 um
+(the other cells locked), else by swapping the gate's cell for one of no
+greater width with enough more gate area for the ratio, with a 10% margin
+(``dlygate4sd3_1`` to ``clkdlybuf4s50_1`` or ``buf_4``). It routes the
+changed nets again, for up to four rounds. Run on build 4's repaired
+database at eight threads (``make lane-repair`` then ``build/lane/final.odb``
+at ``86a7113``), it took about ten minutes:
+
+.. table:: Antenna ECO rounds on build 4
+
+   =====  =============================  =========  ==============================================
+   Round  Gate pin (net)                 Ratio      Mend
+   =====  =============================  =========  ==============================================
+   0      hold6219/A (vtx_data[313])     1.28x      no diode site within 10 um, cell swapped to
+                                                    clkdlybuf4s50_1 (gate 0.213 um2 for 0.179)
+   1      hold6047/A (vtx_data[304])     1.67x      no diode site within 10 um, cell swapped to
+                                                    buf_4 (gate 0.247 um2 for 0.234)
+   2      none                           -          -
+   =====  =============================  =========  ==============================================
+
+The ratio is the router's, as a multiple of its limit. The first run of the
+ECO (``487fcf8``) left two gaps of 0.92 um between cells, where the removed
+diode site and the narrower swap had been, and sign-off's ``drc`` failed them
+on the n-well spacing rule (``nwell.2a``): the detailed placer's copy of the
+cells was older than the database when the fillers went in. The ECO now
+legalizes once more, with every cell locked, before the fillers
+(``86a7113``), and a second run from the same repaired database gave the
+same ECO and a clean ``drc``.
+
+The lane's views from the ECO's database have the same abstract, Liberty and
+summary as those written before ``86a7113``'s rerun; only the parasitics
+differ. The flow's final timing report of the ECO's database reads, in func
+mode, +0.889 ns setup and +0.263 ns hold at ss, +1.926 ns setup and +0.046 ns
+hold at ff, with a mean insertion of 2.274 ns at ss (2.098 to 2.397 ns, skew
+0.298 ns); shift mode reads +27.556 ns setup at ss.
+
+Sign-off of the ECO's final layout, with the lane's two pending rows taken
+out and ``--record`` (``runs/lane_build4_eco_signoff.txt``), passes all 28
+checks that apply, among them ``antenna``, ``slack``, ``corners``,
+``electrical``, ``sdc``, ``drc``, ``lvs``, ``ir`` and ``power``: SIGNOFF
+PASS. It renewed the lane's rows of ``runs/signoff.csv`` (``record`` is
+not compared in the run that writes it):
+
+.. table:: Sign-off of lane 1.3 build 4 with the antenna ECO
+
+   ===================  ============================  ============================
+   Figure               Build 4, final stage          Build 4 with the ECO
+   ===================  ============================  ============================
+   setup at ss          +0.889 ns                     +0.889 ns
+   hold at ff           +0.039 ns                     +0.039 ns
+   port budgets         main's, from top route 18     main's, from top route 18
+   power on workload    31.797 mW                     31.797 mW
+   cell area            239,210 um2                   239,203 um2
+   antenna              1 net, vtx_data[313], 511     passes
+   record               release 1.2's, open           renewed
+   verdict              FAIL (antenna, record open)   PASS
+   ===================  ============================  ============================

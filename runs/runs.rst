@@ -75,6 +75,7 @@ reach the stage that gives the figure.
    lane 1.3 build 4        lane   final             +0.889      0.00      +0.039    0         0      239,210      release_1_3_lane.rst
    top 1.3 trial 3         top    global route      -2.470      -11.69    -0.490    841       -      -            release_1_3_lane.rst
    lane 1.3 build 5        lane   global route      +0.002      0.00      +0.054    0         -      -            release_1_3_lane.rst
+   lane 1.3 build 4 ECO    lane   antenna ECO       +0.889      0.00      +0.039    0         0      239,203      release_1_3_lane.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -169,4 +170,5 @@ sign-off's cell area; sign-off failed it on one antenna net. Top 1.3 trial 3 is 
 of that routed database, read at its global route stage after balancing and
 before that stage's repair, where it was stopped; its hold figure is at ss.
 Lane 1.3 build 5 is timed by the flow after its routed repair at global
-route.
+route. Lane 1.3 build 4 ECO is build 4's final stage followed by the lane's
+antenna ECO stage, timed by sign-off on its final layout, which it passes.

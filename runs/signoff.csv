@@ -1,19 +1,19 @@
 name,figure,value
 dpf_lane,bench_mclusters_per_s,300.01
 dpf_lane,bench_workload_from_ns,6846
-dpf_lane,bench_workload_to_ns,34339
-dpf_lane,cell_area_um2,264786
+dpf_lane,bench_workload_to_ns,34379
+dpf_lane,cell_area_um2,239203
 dpf_lane,core_area_um2,456137
 dpf_lane,die_area_um2,471062
 dpf_lane,excepted_endpoints,0
 dpf_lane,exceptions,4
-dpf_lane,hold_slack_ns,0.065873
+dpf_lane,hold_slack_ns,0.038858
 dpf_lane,period_ns,13.333
-dpf_lane,power_mw,38.89
-dpf_lane,setup_slack_ns,1.51003
-dpf_lane,synth_cells,36869
-dpf_lane,timed_endpoints,10988
-dpf_lane,wire_length_um,996779
+dpf_lane,power_mw,31.7974
+dpf_lane,setup_slack_ns,0.889137
+dpf_lane,synth_cells,31351
+dpf_lane,timed_endpoints,11596
+dpf_lane,wire_length_um,845740
 dpf_top,bench_mclusters_per_s,300.01
 dpf_top,bench_workload_from_ns,6846
 dpf_top,bench_workload_to_ns,34379

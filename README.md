@@ -117,21 +117,27 @@ footprint and every other target held. Its state at this commit:
   release 1.2's 9.5 ns (`runs/lane_rebudget.rst`);
 * lane 1.3 build 4 (`49b6e26`, built in a clone, final stage 3 h 45 min)
   places the input diodes and splits the two long clock leaves before the
-  global route (build 3, with them in its final stage, did not finish). Its
-  final layout, judged by sign-off at `fe6601d`, passes 26 checks and meets
-  the corrected port budgets in both modes at every corner: setup
-  +0.889 ns at ss, hold +0.039 ns at ff, `sdc`, `electrical`, `drc`, `lvs`
-  and `ir` pass, and the lane takes 31.797 mW on the workload against its
-  33.0 mW target. It fails `antenna` on one net (`vtx_data[313]`, pin to a
-  hold delay cell on met3, ratio 511 against 400) and `record`, which still
-  holds release 1.2's figures (`runs/lane_build4_signoff.txt`,
-  `runs/release_1_3_lane.rst`, section 4). So the lane is not signed off;
-  the lane figures in the targets table are release 1.2's, and no flat
-  figure of release 1.3 exists yet;
-* such nets run from a vertex pin to a hold delay cell whose gate allows
-  about 31 um of met3, so main gives a diode to every input net whose pins
-  span over 30 um (`0cbc215`, 259 nets, global route without overflow);
-  lane build 5 with it was in its final stage at this commit
+  global route. Its final stage left one input net over the antenna ratio
+  (`vtx_data[313]`, pin to a hold delay cell on met3, ratio 511 against 400;
+  `runs/lane_build4_signoff.txt`), which the lane's scripted antenna ECO
+  stage after the final stage (`flow/lane/antenna_eco.tcl`; `make
+  lane-repair` stops before it, `make lane-final` runs it) mends: a diode beside the gate where one fits within 10 um,
+  else a cell of more gate area and no more width. On build 4 it swapped two
+  hold delay cells of `vtx_data` nets in two rounds and left none
+  (`runs/release_1_3_lane.rst`, section 7);
+* lane 1.3 build 4 with the ECO (`86a7113`, built in a clone) is
+  signed off: `signoff run signoff/dpf_lane.toml --record` gives SIGNOFF
+  PASS with 28 checks passing (`runs/lane_build4_eco_signoff.txt`), setup
+  +0.889 ns at ss and hold +0.039 ns at ff against the corrected port
+  budgets in both modes at every corner, 31.797 mW on the workload against
+  the lane's 33.0 mW target, 239,203 um2 of cells; the lane's rows of
+  `runs/signoff.csv` now hold these figures. The flow's own final report
+  gives a mean insertion of 2.274 ns at ss (skew 0.298 ns). The lane figures
+  in the targets table stay release 1.2's until release 1.3 is released,
+  and no flat figure of release 1.3 exists yet;
+* diodes on every input net spanning over 30 um (`0cbc215`, lane build 5)
+  ended with no fewer antenna nets in the final stage, and were reverted
+  (`b291a93`), so main builds build 4's layout up to the final stage
   (`runs/release_1_3_lane.rst`, section 5);
 * main's top stopped at its tree stage on build 4's views (RSZ-3009 in the
   hold repair, on a kept SRAM driver stage); the stage now keeps those nets
@@ -161,8 +167,8 @@ footprint and every other target held. Its state at this commit:
 * the top's place stage no longer runs `optimize_mirroring`.
 
 `signoff/pending` lists every check that main fails, with its figure and the
-build that gave it. Open for release 1.3: the lane's input antennas and its
-sign-off, the top's build on it (its SRAM clock pins and overflow) and its
+build that gave it. Closed for release 1.3: the lane's build and sign-off
+against the corrected budgets. Open for release 1.3: the top's build on it (its SRAM clock pins and overflow) and its
 sign-off (the engine's power target is open until then), flat timing of that
 top against the corrected lane budgets, scan and four-state checks of the
 new netlists, the hand-off views, the release notes, the stage record of two
