@@ -366,3 +366,59 @@ not compared in the run that writes it):
    record               release 1.2's, open           renewed
    verdict              FAIL (antenna, record open)   PASS
    ===================  ============================  ============================
+
+8 Top trial 4 and top build 1
+=============================
+
+Top trial 4 builds main's top as trial 3 did, on views of build 4's routed
+database, with the tree stage of ``d7fd59f``: gated groups and SRAM pins
+after the lanes lift the lanes' target by padding the lanes' root input, up
+to 5.2 ns. Its tree stage read a target of 5.116 ns, 27 gates moved up the
+tree (trial 3: 201), groups at 4.809 to 5.257 ns at ss, 383 hold buffers,
++0.018 ns setup at ss and +0.099 ns hold at ff. Its global route did not
+converge:
+
+.. table:: Top trial 4, global route and detailed route
+
+   ====================================  ==========================================
+   Figure                                Value
+   ====================================  ==========================================
+   first route overflow                  879, in 65 minutes
+   overflow left by the stage            632
+   setup, hold after the stage           +0.113 ns at ss, -0.204 ns at ff
+   detailed route                        23,689 violations at the first iteration,
+                                         93 to 146 from the 16th to the 29th;
+                                         stopped after 78 minutes
+   ====================================  ==========================================
+
+Of the first route's congestion report on the tree stage of the same flow
+on the final lane (1,078 overflow), 606 items lay in routing cells of
+``u_lane3`` without capacity and the rest within 170 um above it, all but
+a few between x 1,282 and 1,800 um: the vertex pin field of ``u_lane3``
+(x 1,302 to 1,615 um) and its input and output pins. The nets in those
+cells were the sorter's logic (the largest share), the vertex broadcast nets
+into the pin field, the cluster inputs of ``u_lane3`` from the west edge to
+its receiver ``u_rx3`` (right above the lane, y 742 to 767 um), the lanes'
+outputs to the sorter, and the calibration read data of ``u_cal3`` on its
+way to the bridge. The sorter's cells and ``u_rx3`` took 42% of the 170 um
+above ``u_lane3`` (48,119 um2). The fix keeps the global placer to at most
+30% cells in a strip 100 um deep along each east lane's spine edge
+(``flow/top/place.tcl``), and takes the strips out before the legalizer and
+the repairs. With it, the same area holds 29,458 um2, the sorter sits in the
+middle of the channel (``runs/top_1_3_build1_placement.png``), and:
+
+.. table:: Top build 1 on lane build 4 with the ECO, to the global route
+
+   ====================================  ==========================================
+   Figure                                Value
+   ====================================  ==========================================
+   tree stage setup, hold                +0.076 ns at ss, +0.100 ns at ff
+   tree stage groups                     4.838 to 5.344 ns at ss, 263 hold buffers
+   first route overflow                  0, in 1 minute 43 seconds
+   overflow left by the stage            52 (after the repair and a full reroute)
+   setup, hold after the stage           -0.018 ns at ss, -0.182 ns at ff
+   groups after the stage                4.968 to 6.211 ns at ss
+   ====================================  ==========================================
+
+Top build 1 runs ``make top-final top-gds top-final-report`` in a clone of
+``86a7113`` with this place stage, on the signed-off lane.

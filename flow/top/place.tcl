@@ -18,10 +18,47 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__pro
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# The east lanes' spine edges carry each lane's vertex pin field (384 pins
+# over 313 um) beside its input and output pins, below the east broadcast
+# registers. Placed freely, the sorter's logic and u_lane3's cluster
+# receiver took 42% of the first 170 um above u_lane3, and the global route
+# overflowed there and over u_lane3, where the pin field's nets met the
+# sorter's and the cluster wires from the west edge (top trial 4: 879 at the
+# first route, 632 left after the stage's repair). While the global placer
+# runs, a strip 100 um deep along each east lane's spine edge takes at most
+# 30% cells; the strips go before the legalizer and the repairs.
+set spine_strip 100.0
+foreach name {u_lane1 u_lane3} {
+  set box [[$block findInst $name] getBBox]
+  set x_low  [expr {[$box xMin] / double($dbu)}]
+  set x_high [expr {[$box xMax] / double($dbu)}]
+  if {$name eq "u_lane3"} {
+    set y_low [expr {[$box yMax] / double($dbu)}]
+    set y_high [expr {$y_low + $spine_strip}]
+  } else {
+    set y_high [expr {[$box yMin] / double($dbu)}]
+    set y_low [expr {$y_high - $spine_strip}]
+  }
+  create_blockage -region [list $x_low $y_low $x_high $y_high] -max_density 30
+  puts [format "place: strip of at most 30%% cells over %.1f %.1f %.1f %.1f along %s" $x_low $y_low $x_high $y_high $name]
+}
+set strips {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    lappend strips $blockage
+  }
+}
+if {[llength $strips] != 2} {
+  error "place: [llength $strips] density strips, not 2"
+}
+
 # Pins are placed again once the cells behind them have settled
 global_placement -skip_io -density 0.6
 source [file join [file dirname [info script]] pins.tcl]
 global_placement -timing_driven -density 0.6
+foreach blockage $strips {
+  odb::dbBlockage_destroy $blockage
+}
 
 # The timing-driven placer keeps the buffers of its own repair, where it had
 # them. Cells moved below leave such buffers behind: on top route 14 the
