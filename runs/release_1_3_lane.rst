@@ -396,7 +396,8 @@ on the final lane (1,078 overflow), 606 items lay in routing cells of
 ``u_lane3`` without capacity and the rest within 170 um above it, all but
 a few between x 1,282 and 1,800 um: the vertex pin field of ``u_lane3``
 (x 1,302 to 1,615 um) and its input and output pins. The nets in those
-cells were the sorter's logic (the largest share), the vertex broadcast nets
+cells were those of logic gates with flat names (the largest share, not
+traced to their units), the vertex broadcast nets
 into the pin field, the cluster inputs of ``u_lane3`` from the west edge to
 its receiver ``u_rx3`` (right above the lane, y 742 to 767 um), the lanes'
 outputs to the sorter, and the calibration read data of ``u_cal3`` on its
