@@ -421,5 +421,101 @@ middle of the channel (``runs/top_1_3_build1_placement.png``), and:
    groups after the stage                4.968 to 6.211 ns at ss
    ====================================  ==========================================
 
-Top build 1 runs ``make top-final top-gds top-final-report`` in a clone of
-``86a7113`` with this place stage, on the signed-off lane.
+Top build 1 is ``make top-final top-gds top-final-report`` in a clone of
+``86a7113`` with this place stage (run before its comment was reworded for
+``1351c64``), on the signed-off lane, at eight threads. Its stages took 17,
+5, 33, 44, 19 and 46 minutes (place, tree, global route, detailed route and
+the two routed repairs), about three hours with the extractions:
+
+.. table:: Top build 1 after the global route, by the flow's own reports
+
+   ====================================  ==========================================
+   Figure                                Value
+   ====================================  ==========================================
+   detailed route                        0 violations, then 120 nets over an
+                                         antenna ratio after its diode round
+   first routed repair                   +0.165 ns at ss, +0.050 ns at ff
+   second routed repair                  +0.316 ns at ss, +0.100 ns at ff; its
+                                         antenna passes left 0 pins over a ratio
+   final, func                           +0.297 ns at ss, +0.030 ns hold at ff
+   final, shift                          +3.419 ns at ss, +9.883 ns at ff
+   groups, final                         5.612 to 6.141 ns mean at ss
+   ====================================  ==========================================
+
+``runs/top_1_3_build1_final.png`` is the final placement by unit.
+
+Flat timing (``make signoff-timing``, ``runs/top_1_3_build1_flat.txt``),
+with extracted parasitics of the top and of every lane copy, reads every
+lane port group against the lane's corrected budgets, and fails:
+
+.. table:: Top build 1, flat timing
+
+   ====================================  ==========================================
+   Figure                                Value
+   ====================================  ==========================================
+   setup, func                           +0.342 ns at ss, +5.205 ns at ff
+   hold, func                            +0.181 ns at ss, +0.014 ns at ff
+   clk_core insertion                    6.526 ns late max at ss (limit 6.0), fails
+   clk_core skew                         0.772 ns at ss (limit 0.8)
+   lane clock pins                       3.69 to 3.81 ns mean at ss
+   lane registers                        5.62 to 5.81 ns mean at ss (route 18:
+                                         5.35 to 5.44 at the lane ports' paths)
+   top registers                         5.52 to 6.22 ns mean at ss
+   ====================================  ==========================================
+
+.. table:: Top build 1, outside share of each lane port group at ss, setup
+
+   ==========  ==========  ==========  ==================  =======
+   Group       Outside     Budget      Route 18            Verdict
+   ==========  ==========  ==========  ==================  =======
+   in\_        6.531 ns    6.50 ns     5.724 ns            fails
+   cal\_       1.428 ns    3.00 ns     2.46 ns             passes
+   vtx\_       3.913 ns    3.50 ns     2.992 ns            fails
+   cfg\_       3.945 ns    6.00 ns     5.04 ns             passes
+   out\_       9.361 ns    10.50 ns    9.753 ns            passes
+   rst_core_n  7.781 ns    8.00 ns     7.29 ns             passes
+   scan_in     7.991 ns    9.00 ns     8.09 ns             passes
+   scan_out    8.147 ns    8.50 ns     7.87 ns             passes
+   ==========  ==========  ==========  ==================  =======
+
+The ``in_`` miss runs from ``u_framer.age_q[1]`` (clock at 6.068 ns)
+through the framer's logic and three placer buffers (1.66 ns) to
+``u_lane3/in_valid``, 700 um east of the driver; the ``vtx_`` miss from the
+broadcast's ``vtx_load`` register (clock at 5.981 ns) to ``u_lane2/vtx_load``.
+Both launch 0.2 to 0.3 ns after the lanes' registers (5.80 ns mean at
+``u_lane3``), and the lanes themselves came about 0.4 ns later than on
+route 18 (``u_lane2``'s registers on the ``vtx_`` path: 5.438 to 5.814 ns):
+the tree stage pads the lanes' root input towards the latest gated group or
+SRAM pin, and the global route stage lifts them by up to 0.5 ns more. The
+latest sink, ``u_cal3.port0_rdata[23]`` behind the calibration capture gate,
+sets the insertion of 6.526 ns. So the insertion miss and the two budget
+misses come from the top's tree, whose gated groups have to come to the
+lanes' time rather than the lanes to theirs. The rule would set ``in_`` to
+7.5 ns and ``vtx_`` to 4.5 ns from this run; the budgets were left as they
+are, since this top fails its own insertion limit, and budgets taken from it
+would tighten the lane for a miss of the top's tree.
+
+Sign-off of top build 1 (``runs/top_1_3_build1_signoff.txt``, at
+``2eb4dce``) passes 26 checks, among them ``slack`` (+0.296 ns setup,
++0.031 ns hold), ``corners``, ``sdc``, ``antenna``, ``drc``, ``ir``,
+``power``, ``bench``, ``gatesim`` and ``mutants``, and fails five:
+
+* ``electrical``: 11 pins at up to 0.813 ns of slew at ss against 0.75, all
+  on the net of the tree buffer ``clkbuf_2_2_1_clk_early`` (its output and
+  the inputs of the ten clock buffers that it drives, ``clk_keep``,
+  ``clk_far`` and ``clk_fan`` copies among them). The flow's final report
+  lists the same pins; no stage of the flow fails on them.
+* ``clocks``: clock pin slew at tt up to 173.96 ps against 150 ps at 9 of
+  4,352 pins, worst ``u_config.event_q[28]``.
+* ``lvs`` and ``levels``: no sign-off run of the lane stood in that build
+  folder, so nothing showed the lane's GDS clean. The lane's sign-off was
+  then run there (SIGNOFF PASS, 29 checks, ``record`` compared and passing)
+  and the top's sign-off started again; its result is in section 9 if it
+  ended before this record was committed.
+* ``record``: ``runs/signoff.csv`` holds release 1.2's top figures. Its
+  power figure of 62.598 mW counts the top's own cells and SRAMs alone,
+  since ``levels`` found no run of the lane whose power it would add.
+
+The two slew misses are on clock nets that a routed ECO can mend by sizing,
+which moves the tree; they were left with the tree's insertion, which has
+to move in any case.

@@ -76,6 +76,8 @@ reach the stage that gives the figure.
    top 1.3 trial 3         top    global route      -2.470      -11.69    -0.490    841       -      -            release_1_3_lane.rst
    lane 1.3 build 5        lane   global route      +0.002      0.00      +0.054    0         -      -            release_1_3_lane.rst
    lane 1.3 build 4 ECO    lane   antenna ECO       +0.889      0.00      +0.039    0         0      239,203      release_1_3_lane.rst
+   top 1.3 trial 4         top    detailed route    +0.113      0.00      -0.204    632       109    -            release_1_3_lane.rst
+   top 1.3 build 1         top    final             +0.342      0.00      +0.014    52        0      308,300      release_1_3_lane.rst
    ======================  =====  ================  ==========  ========  ========  ========  =====  ===========  ==============================
 
 The lane's stock synthesis figure is from the netlist before placement. The
@@ -171,4 +173,9 @@ of that routed database, read at its global route stage after balancing and
 before that stage's repair, where it was stopped; its hold figure is at ss.
 Lane 1.3 build 5 is timed by the flow after its routed repair at global
 route. Lane 1.3 build 4 ECO is build 4's final stage followed by the lane's
-antenna ECO stage, timed by sign-off on its final layout, which it passes.
+antenna ECO stage, timed by sign-off on its final layout, which it passes. Top 1.3 trial 4 is main's
+top on views of build 4's routed database, timed by the flow after its
+global route stage's repair (hold at ff); it was stopped in its detailed
+route, at 109 violations. Top 1.3 build 1 is main's top on lane build 4
+with the ECO, timed flat (``make signoff-timing``, hold at ff), with
+sign-off's cell area; its overflow is what the global route stage left.

@@ -139,12 +139,34 @@ footprint and every other target held. Its state at this commit:
   ended with no fewer antenna nets in the final stage, and were reverted
   (`b291a93`), so main builds build 4's layout up to the final stage
   (`runs/release_1_3_lane.rst`, section 5);
-* main's top stopped at its tree stage on build 4's views (RSZ-3009 in the
-  hold repair, on a kept SRAM driver stage); the stage now keeps those nets
-  as the global route stage does (`22e4406`) and passes with 513 hold
-  buffers; at its global route stage the trial read 841 overflow and gated
-  SRAM clock pins up to 0.77 ns after the target, and it was stopped there
-  (top trial 3, `runs/release_1_3_lane.rst`, section 6);
+* the top's tree stage keeps the SRAM driver nets as the global route stage
+  does (`22e4406`), and gated groups and SRAM pins after the lanes lift the
+  lanes' target, up to 5.2 ns (`d7fd59f`). On the signed-off lane, the
+  sorter and `u_lane3`'s cluster receiver crowded `u_lane3`'s vertex pin
+  field, and the global route overflowed there (top trial 4: 632 left, its
+  detailed route stalled near 100 violations). The place stage now keeps a
+  strip 100 um deep along each east lane's spine edge to at most 30% cells
+  while the global placer runs (`1351c64`), and the first global route
+  has no overflow (`runs/release_1_3_lane.rst`, section 8);
+* top build 1 (make top-final, top-gds and top-final-report in a clone of
+  `86a7113` with that place stage, on lane build 4 with the ECO) is built to
+  its GDS: detailed route without violations, and +0.297 ns setup at ss and
+  +0.030 ns hold at ff by the flow's final report. Flat timing (`make
+  signoff-timing`, extracted parasitics of the top and every lane copy,
+  `runs/top_1_3_build1_flat.txt`) gives +0.342 ns setup at ss and +0.014 ns
+  hold at ff in func mode and fails three limits: clk_core insertion
+  6.526 ns at ss against 6.0 (skew 0.772 ns, within 0.8), and the lane port
+  groups `in_` (6.531 ns against the lane's 6.50 ns budget) and `vtx_`
+  (3.913 against 3.50); every other group fits its budget. All three come
+  from the top's tree, whose gated groups launch after the lanes while the
+  lanes were lifted towards them; the budgets were not moved to this top;
+* sign-off of top build 1 (`signoff run signoff/dpf_top.toml` at
+  `2eb4dce`, `runs/top_1_3_build1_signoff.txt`) passes 26 checks, among
+  them `slack`, `drc`, `antenna`, `ir` and `power`, and fails
+  `electrical` (11 pins at up to 0.813 ns of slew at ss, all on one tree
+  buffer's net), `clocks` (clock pin slew at tt up to 174 ps at 9 pins),
+  `record` (release 1.2's figures) and `lvs` and `levels`, which found no
+  sign-off run of the lane in the build folder of that run;
 * a review of the clock gates and power figures (review rows G1 to G3 in
   `doc/design_review.rst`) found that an SRAM port gate enabled by the
   port's select alone stopped the macro's clock with its select register
@@ -168,13 +190,15 @@ footprint and every other target held. Its state at this commit:
 
 `signoff/pending` lists every check that main fails, with its figure and the
 build that gave it. Closed for release 1.3: the lane's build and sign-off
-against the corrected budgets. Open for release 1.3: the top's build on it (its SRAM clock pins and overflow) and its
-sign-off (the engine's power target is open until then), flat timing of that
-top against the corrected lane budgets, scan and four-state checks of the
-new netlists, the hand-off views, the release notes, the stage record of two
-builds from empty build folders, and the clean rebuild of the release
-commit. Until the top is built, `make signoff`, `make handoff` and `make
-release` have not been run on release 1.3.
+against the corrected budgets, and the flat timing of a top built on that
+lane against them (top build 1, which fails as listed). Open for release
+1.3: the top's tree (insertion and the two budget misses), the clock slew
+misses, the top's sign-off and with it the engine's power target, scan and
+four-state checks of the new netlists (`make signoff-scripts`), the
+hand-off views, the release notes, the stage record of two builds from
+empty build folders, and the clean rebuild of the release commit. `make
+signoff`, `make handoff` and `make release` have not been run on release
+1.3 as wholes.
 
 ### Release 1.2
 
