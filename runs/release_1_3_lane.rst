@@ -495,10 +495,14 @@ lanes' time rather than the lanes to theirs. The rule would set ``in_`` to
 are, since this top fails its own insertion limit, and budgets taken from it
 would tighten the lane for a miss of the top's tree.
 
-Sign-off of top build 1 (``runs/top_1_3_build1_signoff.txt``, at
-``2eb4dce``) passes 26 checks, among them ``slack`` (+0.296 ns setup,
-+0.031 ns hold), ``corners``, ``sdc``, ``antenna``, ``drc``, ``ir``,
-``power``, ``bench``, ``gatesim`` and ``mutants``, and fails five:
+Sign-off of top build 1 ran twice at ``2eb4dce``. The first run found no
+sign-off run of the lane in that build folder, and failed ``lvs`` and
+``levels`` on it; the lane's sign-off was then run there (SIGNOFF PASS, 29
+checks, ``record`` compared and passing), as ``make signoff`` does before
+the top. The second run (``runs/top_1_3_build1_signoff.txt``) passes 28
+checks, among them ``slack`` (+0.296 ns setup, +0.031 ns hold), ``corners``,
+``sdc``, ``antenna``, ``drc``, ``lvs``, ``levels``, ``ir``, ``power``,
+``bench``, ``gatesim`` and ``mutants``, and fails three:
 
 * ``electrical``: 11 pins at up to 0.813 ns of slew at ss against 0.75, all
   on the net of the tree buffer ``clkbuf_2_2_1_clk_early`` (its output and
@@ -507,14 +511,12 @@ Sign-off of top build 1 (``runs/top_1_3_build1_signoff.txt``, at
   lists the same pins; no stage of the flow fails on them.
 * ``clocks``: clock pin slew at tt up to 173.96 ps against 150 ps at 9 of
   4,352 pins, worst ``u_config.event_q[28]``.
-* ``lvs`` and ``levels``: no sign-off run of the lane stood in that build
-  folder, so nothing showed the lane's GDS clean. The lane's sign-off was
-  then run there (SIGNOFF PASS, 29 checks, ``record`` compared and passing)
-  and the top's sign-off started again; its result is in section 9 if it
-  ended before this record was committed.
-* ``record``: ``runs/signoff.csv`` holds release 1.2's top figures. Its
-  power figure of 62.598 mW counts the top's own cells and SRAMs alone,
-  since ``levels`` found no run of the lane whose power it would add.
+* ``record``: ``runs/signoff.csv`` holds release 1.2's top figures.
+
+Sign-off's power on the workload at tt, with each lane counted at the
+31.8 mW of its own run, is 189.79 mW for the engine (release 1.2: 232.26 mW;
+release 1.3's target: at most 197.4 mW). The figure is of a top that is not
+signed off, and its SRAM part is the Liberty estimate that sign-off notes.
 
 The two slew misses are on clock nets that a routed ECO can mend by sizing,
 which moves the tree; they were left with the tree's insertion, which has

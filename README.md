@@ -161,12 +161,15 @@ footprint and every other target held. Its state at this commit:
   from the top's tree, whose gated groups launch after the lanes while the
   lanes were lifted towards them; the budgets were not moved to this top;
 * sign-off of top build 1 (`signoff run signoff/dpf_top.toml` at
-  `2eb4dce`, `runs/top_1_3_build1_signoff.txt`) passes 26 checks, among
-  them `slack`, `drc`, `antenna`, `ir` and `power`, and fails
+  `2eb4dce`, after the lane's own run in the same build folder,
+  `runs/top_1_3_build1_signoff.txt`) passes 28 checks, among them `slack`,
+  `drc`, `lvs`, `levels`, `antenna`, `ir` and `power`, and fails
   `electrical` (11 pins at up to 0.813 ns of slew at ss, all on one tree
-  buffer's net), `clocks` (clock pin slew at tt up to 174 ps at 9 pins),
-  `record` (release 1.2's figures) and `lvs` and `levels`, which found no
-  sign-off run of the lane in the build folder of that run;
+  buffer's net), `clocks` (clock pin slew at tt up to 174 ps at 9 pins) and
+  `record` (release 1.2's figures). Its power figure for the engine on the
+  workload, with each lane at 31.8 mW, is 189.79 mW against release 1.3's
+  target of 197.4 mW (release 1.2: 232.26), on a top that is not signed
+  off;
 * a review of the clock gates and power figures (review rows G1 to G3 in
   `doc/design_review.rst`) found that an SRAM port gate enabled by the
   port's select alone stopped the macro's clock with its select register
@@ -193,7 +196,8 @@ build that gave it. Closed for release 1.3: the lane's build and sign-off
 against the corrected budgets, and the flat timing of a top built on that
 lane against them (top build 1, which fails as listed). Open for release
 1.3: the top's tree (insertion and the two budget misses), the clock slew
-misses, the top's sign-off and with it the engine's power target, scan and
+misses, the top's sign-off and with it the engine's power target (189.79 mW
+on top build 1, not signed off), scan and
 four-state checks of the new netlists (`make signoff-scripts`), the
 hand-off views, the release notes, the stage record of two builds from
 empty build folders, and the clean rebuild of the release commit. `make
