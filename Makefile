@@ -148,7 +148,7 @@ stage-compare-fault:
 CI_OUT := build/ci
 
 .PHONY: ci-function-top ci-function-lane ci-early-lane ci-early-top ci-floorplan
-ci: ci-function-top ci-function-lane ci-early-lane ci-early-top ci-floorplan signoff-timing-budget-fault sram-trail-fault
+ci: ci-function-top ci-function-lane ci-early-lane ci-early-top ci-floorplan signoff-timing-budget-fault sram-trail-fault check-macro-antenna check-macro-antenna-fault
 
 ci-function-top:
 	signoff run signoff/dpf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-top

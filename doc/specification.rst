@@ -910,9 +910,14 @@ and that reaches an AHB bridge register through nets of at most 16 pins
 (clock nets aside) and other such gates, goes into the bridge's gap at its
 own height.
 
-Each lane input is driven inside the lane by one ``buf_4`` at its
-pin, and the lane's abstract gives every pin the gate and diffusion areas on
-its net, so the top's antenna check sees the gates that its wires end on.
+Each lane input is buffered inside the lane by a ``buf_4`` (the lane's
+hold repair may add delay cells ahead of it). The lane's abstract gives every
+input pin a gate area of 0.06 um2, below the smallest input of the cell
+library (0.126 um2), and no pin a diffusion area: a diode or driver inside
+the lane protects the top's wires only from the metal that joins it, which
+an abstract cannot state. The top's antenna check therefore judges its own
+wires into a lane with no protection from inside it, and the SRAMs' run-time
+LEFs give their input pins the same gate area.
 The routed repair buffers long nets along their Steiner trees, which do not
 show a route that the global router sent around a crowded gap. A net over
 the slew limit on the extracted routes whose route runs over 1.5 times the

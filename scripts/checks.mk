@@ -67,3 +67,28 @@ sram-trail-fault: sram-trail
 	$(call trail_fault,ring,$(TRAIL)/fault/dpf_ring_sram.sv,rtl/top/dpf_cal_sram.sv)
 	$(call trail_fault,cal,rtl/top/dpf_ring_sram.sv,$(TRAIL)/fault/dpf_cal_sram.sv)
 	@echo "the trail check fails on gates that pass only the access edges, as it must"
+
+# ----------------------------------------------------------------------------
+# Antenna values of the macro LEFs that the top reads
+# ----------------------------------------------------------------------------
+
+# Every input pin of the lane's abstract and of the SRAMs' run-time LEFs
+# carries a gate area of 0.06 um2 and no pin a diffusion area, so that the
+# top's antenna check judges its wires into them
+MACRO_ANTENNA_LEFS = $(TOP_LANE_LEF) $(TOP_SRAM_LEFS)
+
+.PHONY: check-macro-antenna check-macro-antenna-fault
+check-macro-antenna: $(MACRO_ANTENNA_LEFS)
+	$(PYTHON) scripts/macro_antenna.py $(MACRO_ANTENNA_LEFS)
+
+# The same check on an abstract of the lane's former kind must fail
+check-macro-antenna-fault:
+	@mkdir -p build/check
+	@if $(PYTHON) scripts/macro_antenna.py tests/cases/macro_antenna_summed.lef > build/check/macro_antenna_fault.txt; then \
+	  echo "the macro antenna check passed summed gate areas and diffusion areas"; exit 1; \
+	fi
+	@grep -q "fault_block/in_summed: ANTENNADIFFAREA" build/check/macro_antenna_fault.txt
+	@grep -q "fault_block/in_summed: ANTENNAGATEAREA 0.3735, not 0.06" build/check/macro_antenna_fault.txt
+	@grep -q "fault_block/in_bare: input without ANTENNAGATEAREA" build/check/macro_antenna_fault.txt
+	@grep -q "fault_block/out_driven: ANTENNADIFFAREA" build/check/macro_antenna_fault.txt
+	@echo "the macro antenna check fails on summed and diffusion areas and a bare input, as it must"

@@ -50,13 +50,17 @@ lef  = "build/lane/views/dpf_lane.lef"
 gds  = "build/lane/final.gds"
 lib  = { slow = "build/lane/views/dpf_lane_slow.lib", typical = "build/lane/views/dpf_lane_typical.lib", fast = "build/lane/views/dpf_lane_fast.lib" }
 
-# Memories
+# Memories. Their LEFs are the flow's run-time copies (make sram-views),
+# whose input pins carry the gate area that the kit's leave out, so that the
+# antenna check sees the gates that the top's wires end on.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # Activity of the sustained workload, while every stream carries a cluster in every cycle
