@@ -170,6 +170,21 @@ footprint and every other target held. Its state at this commit:
   workload, with each lane at 31.8 mW, is 189.79 mW against release 1.3's
   target of 197.4 mW (release 1.2: 232.26), on a top that is not signed
   off;
+* the GDS of top build 1, measured flat with the metal and gates inside
+  the lanes and SRAMs (outside this project), breaks the antenna ratio on
+  13 nets into or beside lane pins, up to 1041 on met2 against 400, which
+  the flow's check and sign-off's `antenna` passed: the lane's abstract gave
+  each input pin the gate area summed over its net and the diffusion area
+  of the lane's diodes and drivers on it, while such a diode or driver
+  protects the top's wire only from the metal that joins it. The abstract
+  now gives every input pin a gate area of 0.06 um2 and no pin a diffusion
+  area, sign-off names the SRAMs' run-time LEFs (the same gate area on each
+  input) under their `[[macro]]`, and `make check-macro-antenna` checks
+  every macro LEF that the top reads, with `make
+  check-macro-antenna-fault` failing on an abstract of the former kind
+  (both in CI; commit `10368b8`). The top has not yet been built on the new
+  abstract, so top build 1's `antenna` pass no longer stands
+  (`signoff/pending`, row `top_antenna_gds`);
 * a review of the clock gates and power figures (review rows G1 to G3 in
   `doc/design_review.rst`) found that an SRAM port gate enabled by the
   port's select alone stopped the macro's clock with its select register
@@ -197,7 +212,8 @@ against the corrected budgets, and the flat timing of a top built on that
 lane against them (top build 1, which fails as listed). Open for release
 1.3: the top's tree (insertion and the two budget misses), the clock slew
 misses, the top's sign-off and with it the engine's power target (189.79 mW
-on top build 1, not signed off), scan and
+on top build 1, not signed off), a top built on the lane abstract with
+0.06 um2 on each input (the antenna faults of top build 1's GDS), scan and
 four-state checks of the new netlists (`make signoff-scripts`), the
 hand-off views, the release notes, the stage record of two builds from
 empty build folders, and the clean rebuild of the release commit. `make
@@ -323,8 +339,12 @@ Closed:
   signed off again, `SIGNOFF PASS dpf_lane` with 28 checks in both modes at
   ss, tt and ff (`runs/lane_rebuild.rst`, `runs/signoff.csv`), and in
   releases 1.0 and 1.1 with 29, the release bars included;
-* the lane's abstract gives every pin the gate and diffusion areas on its
-  net, in place of a placeholder;
+* the lane's abstract gives every input pin a gate area of 0.06 um2 and no
+  pin a diffusion area, so that the top's antenna check judges the top's
+  wires into a lane with no protection from inside it (`10368b8`; the
+  releases up to 1.2 were built with the areas summed over each pin's net
+  and the lane's diffusion, and their GDS was not measured flat for
+  antennas);
 * thread counts are pinned in the Makefile (8 for every OpenROAD stage, 3
   for flat timing);
 * `make handoff` builds the hand-off views and checks each Liberty model
@@ -363,6 +383,14 @@ Open:
 
 Known weaknesses:
 
+* the top's antenna check sees no wire inside a lane: with 0.06 um2 on each
+  lane input it judges the top's wires against less than half the smallest
+  cell input (0.126 um2), but a lane's own wires from the pin to its gates
+  add to the same ratio in the flat GDS, and no check of the project
+  measures the flat GDS; the hand-off abstract of `dpf_top` (`make
+  handoff`) still gives each port the gate area summed over its net and the
+  diffusion of the drivers and diodes on it, which an integrator's check
+  credits in the same way;
 * sign-off's engine power adds the specification's 3 mW for each SRAM
   (`power.macro_mw` of the locked limits) to the macros' Liberty figure,
   18.08 mW in all, where the Liberty already charges every clock edge; the
