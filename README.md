@@ -182,7 +182,18 @@ footprint and every other target held. Its state at this commit:
   input) under their `[[macro]]`, and `make check-macro-antenna` checks
   every macro LEF that the top reads, with `make
   check-macro-antenna-fault` failing on an abstract of the former kind
-  (both in CI; commit `10368b8`). The top has not yet been built on the new
+  (both in CI; commit `10368b8`). The lane, built again by `make` from an
+  empty build folder at `10368b8` (about 4 h at eight threads, 2 h 50 min of
+  it in the final stage), gives the same figures and ECO rounds as build 4
+  and `SIGNOFF PASS dpf_lane` with 29 checks, its record compared
+  (`runs/lane_build4_rebuild_signoff.txt`); its abstract passes `make
+  check-macro-antenna`. Top trial 5 (7 threads, on lane views from the
+  lane's routed and global route databases, `runs/top_1_3_trial5_antenna.rst`)
+  shows the flow's own repair on that abstract: 570 lane pins over a ratio
+  at the global route, 354 after the jumpers, 209 pins in all after the
+  detailed route's diode round (top build 1: 120 nets), 71 after the first
+  routed repair, the worst on millimetre-long configuration and scan nets
+  into the lanes. No top has yet been built to its GDS on the new
   abstract, so top build 1's `antenna` pass no longer stands
   (`signoff/pending`, row `top_antenna_gds`);
 * a review of the clock gates and power figures (review rows G1 to G3 in
