@@ -69,5 +69,25 @@ ff.
 Second routed repair
 ====================
 
-The second routed repair was running when this record was written; its
-figures are added below once it ends.
+The second routed repair (``make build/top/eco2.odb`` in the same clone,
+3,414 s at 7 threads) read the first round's extracted parasitics. Its
+timing repair added 282 cells (246 hold delay cells) and ended at +0.399 ns
+setup at ss and +0.100 ns hold at ff, before its antenna passes.
+
+.. table:: Pins over an antenna ratio in trial 5's second routed repair
+
+   ====================================  ==========  ==========  ==============
+   Pass                                  before      after       cells added
+   ====================================  ==========  ==========  ==============
+   diode pass 0                          74          30          171 diodes
+   diode pass 1                          30          22          71 diodes
+   diode pass 2                          22          21          58 diodes
+   antenna buffer pass 0                 21          5           21 buf_8
+   antenna buffer pass 1                 5           2           5 buf_8
+   antenna buffer pass 2                 2           0           2 buf_8
+   ====================================  ==========  ==========  ==============
+
+The stage ended with no pin over a ratio in the flow's ``check_antennas``
+and no net without wires. The final stage, the GDS and sign-off were not
+run on trial 5; top build 2 is the top built by ``make`` on the final lane
+views.
