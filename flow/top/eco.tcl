@@ -1270,13 +1270,11 @@ set antenna_buffers 0
 # detailed route of each pass, which also reroutes the nets on router box
 # edges, can put a fresh long run on another net: top build 2 went from 20
 # pins to 5, 1 and then 2 (two new lane pins, met4 runs of about 280 um), and
-# top trial 5 from 21 to 5, 2 and 0. So the pass repeats, up to six times, and
-# ends early once two passes in a row leave no fewer pins than the fewest
-# before them.
+# top trial 5 from 21 to 5, 2 and 0; top build 3 from 20 to 5, 1, 2 and 1 (a
+# met1 run at a register input, new in its fourth pass). So the pass repeats
+# while any pin is left, up to six times.
 set buffer_passes [expr {$::eco_output eq "eco2" ? 6 : 0}]
 set last_count    [llength [antenna_pins $antenna_report]]
-set fewest        $last_count
-set stalled       0
 for {set pass 0} {$pass < $buffer_passes && $last_count > 0} {incr pass} {
   set violations [antenna_pins $antenna_report]
   set nets_by_name {}
@@ -1345,13 +1343,6 @@ for {set pass 0} {$pass < $buffer_passes && $last_count > 0} {incr pass} {
   check_antennas -report_file $antenna_report
   set count [llength [antenna_pins $antenna_report]]
   puts "ECO antenna buffer pass $pass: [llength $violations] pins over a ratio before, $count after"
-  if {$count < $fewest} {
-    set fewest  $count
-    set stalled 0
-  } elseif {[incr stalled] >= 2} {
-    set last_count $count
-    break
-  }
   set last_count $count
 }
 puts "ECO antenna buffer passes: $last_count pins over a ratio left"
