@@ -193,8 +193,16 @@ footprint and every other target held. Its state at this commit:
   at the global route, 354 after the jumpers, 209 pins in all after the
   detailed route's diode round (top build 1: 120 nets), 71 after the first
   routed repair, the worst on millimetre-long configuration and scan nets
-  into the lanes. No top has yet been built to its GDS on the new
-  abstract, so top build 1's `antenna` pass no longer stands
+  into the lanes. Tops built to their GDS on the new abstract
+  (`runs/top_1_3_builds_2_to_4_antenna.rst`): top build 2 (`make layouts`
+  at `aa9c660` from an empty build folder) left two lane pins over a ratio
+  after three antenna buffer passes, and sign-off's `antenna` failed on
+  them; top build 3 (`d627322`) left one register input; top build 4
+  (`6e89dfe`, the buffer pass repeats while any pin is left, up to six
+  times) ends with no pin over a ratio in the flow's check after four
+  passes. The sign-off run and flat timing of top build 4 had not ended at
+  this commit. No GDS has been measured flat by the project, and the lanes'
+  own wires from a pin to its gates are counted by no check here
   (`signoff/pending`, row `top_antenna_gds`);
 * a review of the clock gates and power figures (review rows G1 to G3 in
   `doc/design_review.rst`) found that an SRAM port gate enabled by the
@@ -223,8 +231,9 @@ against the corrected budgets, and the flat timing of a top built on that
 lane against them (top build 1, which fails as listed). Open for release
 1.3: the top's tree (insertion and the two budget misses), the clock slew
 misses, the top's sign-off and with it the engine's power target (189.79 mW
-on top build 1, not signed off), a top built on the lane abstract with
-0.06 um2 on each input (the antenna faults of top build 1's GDS), scan and
+on top build 1, not signed off), the sign-off of top build 4 on the lane abstract with 0.06 um2 on
+each input and a flat measurement of its GDS (the antenna faults of top
+build 1's GDS), scan and
 four-state checks of the new netlists (`make signoff-scripts`), the
 hand-off views, the release notes, the stage record of two builds from
 empty build folders, and the clean rebuild of the release commit. `make
