@@ -17,8 +17,10 @@ What was run
   stopped after two passes without a new low. Sign-off ran
   (``runs/top_1_3_build3_signoff.txt``).
 * Top build 4: the same at ``6e89dfe`` (the pass repeats while any pin is
-  left, up to six times). Its sign-off and flat timing were started after
-  this record was written; their results are not in it.
+  left, up to six times). Sign-off and ``make signoff-timing`` ran in that
+  build folder after the lane's own sign-off
+  (``runs/top_1_3_build4_signoff.txt``, ``runs/top_1_3_build4_flat.txt``,
+  layout picture ``runs/top_1_3_build4.png``).
 
 The antenna figures are the flow's ``check_antennas`` on the top and
 sign-off's ``antenna`` check, both of which see a lane or SRAM as its LEF.
@@ -58,7 +60,16 @@ some come back with a long run.
   rest as build 2.
 * Build 4 ended with no pin over a ratio in the stage and in the final
   stage's report (``final.antenna.rpt`` empty). Its second routed repair
-  took 3,815 s; it placed 29 antenna buffers (``buf_8``) in all.
+  took 3,815 s; it placed 29 antenna buffers (``buf_8``) in all. Sign-off:
+  ``SIGNOFF OPEN dpf_top``, 28 checks pass, ``antenna``, ``drc`` and
+  ``lvs`` among them; ``electrical`` (11 pins at up to 0.810 ns of slew at
+  ss against 0.75, one tree buffer's net), ``clocks`` (clock pin slew at tt
+  up to 176.82 ps against 150 at 8 pins) and ``record`` (release 1.2's
+  figures) are open, each with its pending row; setup +0.229 ns, hold
+  +0.095 ns, 189.89 mW on the workload. ``make signoff-timing``: setup
+  +0.274 ns at ss, hold +0.087 ns at ff flat, clk_core insertion 6.514 ns
+  at ss against 6.0 (skew 0.759 ns), and ``vtx_`` 4.035 ns against its
+  3.50 ns budget, as build 2.
 
 Timing of build 2
 =================

@@ -200,10 +200,15 @@ footprint and every other target held. Its state at this commit:
   them; top build 3 (`d627322`) left one register input; top build 4
   (`6e89dfe`, the buffer pass repeats while any pin is left, up to six
   times) ends with no pin over a ratio in the flow's check after four
-  passes. The sign-off run and flat timing of top build 4 had not ended at
-  this commit. No GDS has been measured flat by the project, and the lanes'
-  own wires from a pin to its gates are counted by no check here
-  (`signoff/pending`, row `top_antenna_gds`);
+  passes, and its sign-off (`runs/top_1_3_build4_signoff.txt`) passes 28
+  checks, `antenna`, `drc` and `lvs` among them, with `electrical`,
+  `clocks` and `record` open on their pending rows (figures within a few
+  ps of top build 1's); flat timing of build 4 gives +0.274 ns setup at ss,
+  +0.087 ns hold at ff, insertion 6.514 ns against 6.0, and the `vtx_` group
+  4.035 ns against its 3.50 ns budget, while `in_` now fits
+  (`runs/top_1_3_build4_flat.txt`). No GDS has been measured flat by the
+  project, and the lanes' own wires from a pin to its gates are counted by
+  no check here (`signoff/pending`, row `top_antenna_gds`);
 * a review of the clock gates and power figures (review rows G1 to G3 in
   `doc/design_review.rst`) found that an SRAM port gate enabled by the
   port's select alone stopped the macro's clock with its select register
@@ -231,8 +236,7 @@ against the corrected budgets, and the flat timing of a top built on that
 lane against them (top build 1, which fails as listed). Open for release
 1.3: the top's tree (insertion and the two budget misses), the clock slew
 misses, the top's sign-off and with it the engine's power target (189.79 mW
-on top build 1, not signed off), the sign-off of top build 4 on the lane abstract with 0.06 um2 on
-each input and a flat measurement of its GDS (the antenna faults of top
+on top build 1, not signed off), a flat measurement of top build 4's GDS (the antenna faults of top
 build 1's GDS), scan and
 four-state checks of the new netlists (`make signoff-scripts`), the
 hand-off views, the release notes, the stage record of two builds from
